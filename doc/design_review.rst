@@ -23,57 +23,57 @@ First review
      - An SPI-requested host reset pulses just after the read pointer moves, before the core's synchronizer has seen the move, so a chunk is sent twice, and for two cycles the core pairs the new base with a stale pointer.
      - high
      - A requested host reset is a handshake: the host side stops at a chunk boundary and acknowledges, the base is taken from a stable pointer, and the base alone is the read position until the host side is ready again.
-     - bench run ``host_reset_sweep`` (resets at every phase of a chunk); bench run ``overflow`` (a declared ``host_clk`` stop with the FIFO full); record path unit test (requested resets at every phase)
+     - bench run ``host_reset_sweep`` (16 requested host resets swept over a chunk's four bytes and the ``core_clk`` phase in mid-traffic, one more while a pause holds a chunk open and one cut by a ``host_clk`` stop, with the scoreboard failing any lost, repeated or cut chunk); bench run ``overflow`` (a declared ``host_clk`` stop with FIFO 0 full); record path unit test ``host_reset_phases`` in ``tests/record_path`` (72 requests at 24 ``core_clk`` offsets from a chunk's tag, some pulsed twice)
    * - DR-2
      - Registering ``core_rst_n``, ``test_mode`` and ``scan_en`` at the partition boundary puts them on the chains, so shifting a 0 resets a partition or turns its chains to capture, and partitions release a cycle after the top.
      - high
      - Those pins and the scan pins are not registered at the boundary; each region's bypass mux sits after its last reset register; synchronizer and retiming registers stay off the chains; one retiming register per region.
-     - scan shift simulation of all 10 chains on the final netlist; bench check that every region leaves reset in the same cycle
+     - own check ``scan_shift`` (flush, walking and alternating patterns through all 10 chains of the final netlist, and no register that drives a reset pin and no synchronizer stage on a chain) and ``scan_shift_demod``, both passing in run 28; own check ``flat_timing`` (recovery and removal of every region's reset, run 28); not covered: no bench or netlist run compares the cycles in which the regions leave reset
    * - DR-3
      - The state RAM is read before it is written after ``rst_n``, so X (or random data in silicon) reaches the descrambler, the SFD search and the outputs.
      - high
      - Per-context valid flag in a register, cleared by reset and ``flush`` and set by the first write-back; reset values are used while it is clear. A fill count guards the samples RAM replay.
-     - four-state netlist simulation with traffic after reset; gate simulation from random starts; clock-stop netlist simulation
+     - own checks ``reset_xcheck`` (four-state run of the final chip netlist with 130 us of traffic after reset, the SRAM arrays starting unknown) and ``reset_xcheck_demod``, 0 unknown samples in run 28; sign-off ``gatesim`` (the bench on the synthesized and final netlists from three random starts and from all ones, run 28); own check ``clock_stop`` (run 28); partition back-end unit tests in ``tests/demod_back``, with the state RAM starting from random contents
    * - DR-4
      - A synchronizer on the SPI reset spends the first two edges of the first frame after a chip reset, so the frame arrives two bits short.
      - medium
      - No synchronizer in the ``spi`` domain: ``rst_n`` asserts it, the first fall of ``spi_cs_n`` releases it, and both releases are timed against ``spi_clk``.
-     - bench run ``spi`` (first frame straight after ``rst_n``, a frame cut short)
+     - bench run ``spi`` (a write as the first frame straight after ``rst_n``, read back, and writes cut after 31 and 12 bits); bench run ``rst_mid`` (a read frame cut by ``rst_n``, a write frame wholly under it, and ``CHIP_ID`` read in the first frame after it); own check ``flat_timing`` (recovery and removal of the SPI frame reset against ``spi_clk``, run 28)
    * - DR-5
      - Four 11 Mb/s contexts fill a FIFO during a long ``host_pause``, and a packet that ends then loses its end chunk, so the host never sees it closed or truncated.
      - medium
      - Four words are reserved for end chunks, one per context; a packet that loses a chunk drops the rest and writes its truncated end chunk into its reserved word.
-     - bench run ``overflow`` (pause until overflow, with an ``adc_clk`` stop during the pause)
+     - bench run ``overflow`` (``host_pause`` held until FIFO 0 refuses chunks, then an ``adc_clk`` stop during the pause, and a packet that has chunks on the bus but no end chunk fails the run); record path unit test ``overflow`` in ``tests/record_path`` (fails if a FIFO refuses an end chunk)
    * - DR-6
      - The trigger budget left out the pad, so one more register stage breaks the 45 ns bound.
      - medium
      - ``crc_pass`` comes straight from the CRC decision register and the top adds exactly three stages; the bound is taken at the pin.
-     - RTL assertion that ``trigger`` rises three cycles after ``crc_pass``; script counting the register stages to the pad in the final netlist
+     - RTL assertion ``a_rise_three_after_pass`` in the trigger module, with ``a_high_four_cycles`` and ``a_low_without_pass``; ``trigger_tb`` in ``tests/top_smoke`` (the pin against a cycle model); own check ``trigger_stages`` (3 register stages from each partition's CRC decision register to the ``trigger`` pin in the final netlist, run 28); own checks ``reset_xcheck`` and ``clock_stop``, which hold the netlist's pin high exactly 3 to 6 cycles after each pass
    * - DR-7
      - The die was too small for the pad ring, so the core overlapped the pads.
      - high
      - The die is the core plus about 340 um on each side.
-     - floorplan target check (core inside the I/O rows with the ring's clearance); the top's placement and decks checks
+     - floorplan target check (``make targets``, on the placed chip: the core at least 340 um from every die edge and no pad in the core or its ring); own check ``layout_targets`` on the routed chip (clearance 340.2 to 340.4 um, 80 pads in their I/O rows, run 28); sign-off ``placement``, ``drc`` and ``lvs`` of the chip (run 28)
    * - DR-8
      - The top's grid never reached the FIFO SRAMs, whose supply pins are Metal4 under an obstruction.
      - high
      - A macro grid of Metal5 straps across each FIFO SRAM, joined to its Metal4 pins and up to TopMetal1.
-     - sign-off early run and the top's grid, macros and lvs checks
+     - sign-off ``grid``, ``macros`` and ``lvs`` of the chip (run 28); the early run judges constraints and taps only, so it does not cover this
    * - DR-9
      - The first core outline left the top at 45% utilization against 52%.
      - medium
      - The first core estimate is 1.82 x 2.95 mm, and the outlines are set from measured areas at RTL freeze.
-     - utilization script on the placed top and partition
+     - floorplan target check on the placed top and partition (fails more than 0.5 points over the target or 4 under it, so 45% fails); own checks ``layout_targets`` and ``layout_targets_demod`` on the routed levels, upper limit only (51.44% and 53.39%, run 28)
    * - DR-10
      - ``TAPS`` tuned on the synthesized count overshoots the placed target by about 10%.
      - medium
      - Cells are counted at the first synthesis and at the first placement, and ``TAPS`` is set on the placed count.
-     - cell count record of the first placement run, per level
+     - runs table, cells at synthesis and placement for each level from run 1 on (run 1 kept no synthesized count for the top, run 3 gives 30,580 and 35,123)
    * - DR-11
      - SRAM clock pins scheduled 0.5 ns early left 0.2 ns of the skew limit for every flip-flop.
      - medium
      - Skew is measured over flip-flops only, with SRAM clock offsets reported beside it; the read path closes without an early clock.
-     - skew and insertion script on the flat routed design at each corner
+     - own check ``clock_skew`` (skew over the rising-edge flip-flops of both levels at the slow and fast corners in both modes, each SRAM clock pin's offset from their mean beside it, failing a pin more than 0.5 ns early): ``core_clk`` 0.153 ns at the slow corner in run 28, where the check fails on ``host_clk`` and ``scan_clk`` with 5% OCV (an open item); sign-off ``slack`` for the read paths (run 28)
 
 Second review
 -------------
@@ -91,22 +91,22 @@ Second review
      - A symbol event that has read a context's state when ``flush`` arrives writes it back afterwards, setting the valid flag again, so the context resumes the old packet after the clock returns and may emit a chunk after the end chunk.
      - high
      - ``flush`` cancels every sample and event in flight in the cycle it is taken; work begun before it writes no state, sets no flag and emits no chunk.
-     - partition back-end unit test (flush between a state read and its write-back); bench run ``adc_stop`` at several stop phases
+     - partition back-end unit test ``flush`` in ``tests/demod_back`` (a flush, and a context disable, 0 to 7 cycles after an event that has read its state, for events that end a packet, complete the header fields or give the CRC verdict); bench run ``adc_stop`` (a long and a short ``adc_clk`` stop at random points of busy payload traffic); not covered: no chip-level run aims a flush at an event in flight
    * - SR-2
      - After a host reset the host side's copy of the write pointer restarts at zero, so an empty FIFO looks non-empty and stale words are sent, and the core then sees a full FIFO.
      - high
      - The host side sets its ready flag, and may send, only once its write-pointer synchronizers hold current values, at least three edges after release.
-     - record path unit test (100 words read, then a host reset); bench run ``host_reset_sweep``
+     - record path unit test ``stale_after_reset`` in ``tests/record_path`` (FIFO 0 carries at least 100 chunks, all read, then a requested host reset and a ``host_clk`` stop, and nothing may be sent until new chunks are written); bench runs ``host_reset_sweep`` and ``overflow`` (a requested host reset once the busiest FIFO has carried 20 or 100 words and is empty, with ``FIFO_LEVEL`` at most 4 after it)
    * - SR-3
      - Changing the bin router table by single writes passes through illegal mappings during traffic, so two bins mix in one context and a packet continues with another bin's samples.
      - medium
      - Writes go to a shadow table, committed at a block boundary only if it is a legal permutation; a commit flushes every partition so open packets end truncated.
-     - router unit test (legal swap, rejected table); bench run ``spi`` (commit during traffic, rejected commit)
+     - router unit test in ``tests/router`` (a legal swap committed at a block boundary, a rejected table and its repair, and 200 rounds of swaps committed during traffic, against a cycle model); bench run ``spi`` (a rejected commit while packets are in their preambles, which must all arrive, and a legal commit in mid-payload, after which every channel's next packet must arrive whole)
    * - SR-4
      - A host clock that returns just as its stop is declared advances the read pointer after the core has sampled it, so the chunk is sent again.
      - medium
      - A declared stop resets the host output logic first, waits four core cycles for the pointer to settle, stores the read position, then resets the rest of the host side.
-     - record path unit test (a host edge just before the reset); bench run ``host_stop`` (short pauses swept around the detection window)
+     - record path unit test ``host_stop_race`` in ``tests/record_path`` (one ``host_clk`` edge from 7 ns before to 30 ns after the host output reset, with a chunk's last byte on the bus, which must then be sent exactly once); bench run ``host_stop`` (17 ``host_clk`` pauses of 110 to 150 ns around the 16-cycle detection, each with a chunk's last byte on the bus)
 
 Review of the changed plan
 --------------------------
@@ -130,27 +130,27 @@ in the same way as the first review.
      - A linear trunk from the north pad reaches ``u_demod0``'s clock pin about 0.85 ns before ``u_demod3``'s, which with the partitions' own 0.21 ns spread puts flat ``core_clk`` skew near 1.06 ns.
      - medium
      - None needed: measured flat on the routed chip, ``core_clk`` spreads 0.253 ns over the flip-flops of both levels at the slow corner (0.548 ns with OCV), so the linear trunk stays (run 26).
-     - skew and insertion script on the flat routed design
+     - own check ``clock_skew``, flat over both levels: ``core_clk`` spreads 0.153 ns over flip-flops at the slow corner in run 28, where the check misses only on other clocks
    * - CR-2
      - The synthesized design is about 84,600 cells, near 93,000 placed, and ``TAPS`` is already at its minimum.
      - medium
      - Open after three attempts: ``TAPS`` at 3, the channelizer's pipelining and sharing, and its clock gates with shared rotators (94,848 placed cells in run 28). Sharing the branch filters over a block's cycles was measured larger and not taken.
-     - cell count in the runs table
+     - cell count in the runs table (94,848 placed cells in run 28), which stands as the open item ``cells_placed``
    * - CR-3
      - A partition outline kept from the 15,000-cell estimate leaves it under 54%.
      - low
      - None needed: the outline is set from the measured area (1,560 x 635 um, 53.7% placed in run 13).
-     - utilization in the floorplan target check
+     - floorplan target check on the placed partition (fails over 54.5% or under 50%); own check ``layout_targets_demod`` on the routed partition, upper limit only (53.39%, run 28)
    * - CR-4
      - In shift mode the partitions' reset pins followed the core synchronizer, so partition chains left reset two scan clocks after the top's.
      - low
      - The partitions' ``core_rst_n`` feed has its own bypass to ``rst_n`` in test mode.
-     - scan shift simulation of all chains on the final netlist
+     - own check ``scan_shift`` on the final chip netlist (run 28), in which every chain, the partitions' eight among them, must pass its walking one after exactly its recorded length from one release of ``rst_n``
    * - CR-5
      - ``UPTIME`` was defined from the rise of ``rst_n``, which the counter cannot follow to the cycle.
      - low
      - The interface defines it from the core reset's release, three or four cycles later.
-     - bench runs ``adc_stop`` and ``spi`` (UPTIME reads)
+     - bench runs ``adc_stop``, ``adc_reset`` and ``rst_mid``, and the end of every run, read ``UPTIME`` and accept 8 cycles under to 12 over the core cycles since ``rst_n`` rose; not covered: no test resolves the three or four cycles between the rise of ``rst_n`` and the core reset's release
 
 The later move of the three clock muxes beside their pads, and the ``core_clk`` trunk, went to
 a second reviewer in the same way.
@@ -168,22 +168,22 @@ a second reviewer in the same way.
      - In shift mode all four trees run on ``scan_clk``, so paths into the synchronizers' first stages, which stay off the chains, are timed as synchronous. The muxed ``spi_clk`` and ``adc_clk`` trees reach their registers about 1.0 and 1.8 ns after the pad, against about 2.3 ns at the top's ``core_clk`` registers, which estimates hold at about -1.2 and -0.4 ns on those paths.
      - high
      - Each clock mux's test input is fed from the trunk point that brings its registers to the ``core_clk`` target in shift, and the flow times and repairs both modes from the tree on, with an ECO on the routed chip for the rest. No exception was added.
-     - sign-off slack in both modes at every corner (runs 21 and 22)
+     - sign-off ``slack`` in both modes at every corner (run 21 missed hold in ``shift`` by 0.017 ns at the fast corner, run 22 passes, run 28 passes 48 of 48); own check ``flat_timing`` in both modes (run 28)
    * - CR-7
      - ``host_clk`` spreads 0.523 ns with its FIFO SRAM read pins against 0.5 ns, and no read path needs those pins early.
      - medium
      - None built: on sign-off's parasitics ``host_clk`` spreads 0.344 ns with its SRAM pins before the timing changes and 0.363 ns after (0.188 ns fast); the 0.523 ns was read on the flow's own extraction. The split into matched arms stays the fix if the spread returns.
-     - flat skew and insertion script on the routed levels: ``host_clk`` 0.076 ns over flip-flops, SRAM pins within 0.123 ns of the mean (run 26)
+     - own check ``clock_skew``, which reports each SRAM clock pin's offset beside the flip-flops' spread: in run 28 ``host_clk`` spreads 0.283 ns over flip-flops at the slow corner but 0.567 ns with 5% OCV, over 0.5 ns, between the east column's FIFO write synchronizers and the host reset synchronizer (an open item); the SRAM pins' offsets of that run are not in its record
    * - CR-8
      - The reported ``core_clk`` spread of 0.69 ns cannot be derived from the flip-flop arrivals given, so it must count other pins, and only the slow corner was measured.
      - low
      - The spread is now reported over flip-flops alone at each corner, with the SRAM pins' arrivals beside it: 0.471 ns slow and 0.235 ns fast over the top's ``core_clk`` flip-flops. The flat script now reports both levels together.
-     - flat skew and insertion script on the routed levels: ``core_clk`` 0.229 ns slow and 0.116 ns fast over 18,124 flip-flops (run 26)
+     - own check ``clock_skew`` at the slow and fast corners, over the flip-flops of both levels with each SRAM clock pin's offset beside them: ``core_clk`` 0.268 ns slow and 0.139 ns fast in run 27, 0.153 ns slow in run 28
    * - CR-9
      - The plan does not say how the skew and insertion limits apply in shift mode, where one clock feeds all four trees.
      - low
      - The plan's shift mode rule: the trees are balanced to one target, and every flip-flop on ``scan_clk`` is held flat to ``core_clk``'s 0.7 ns, since ``scan_clk`` enters on that pad. Paths between trees are closed as hold paths. The balance now leaves falling-edge registers out of a mux's mean, which had kept the SPI mux from its delay: 0.253 ns (0.548 ns with OCV) at the slow corner, was 0.612 ns (0.820 ns) (run 26).
-     - flat skew and insertion script in shift; sign-off clocks and slack in shift
+     - own check ``clock_skew`` in ``shift``: ``scan_clk`` 0.253 ns (0.548 ns with OCV) at the slow corner in run 26, and 0.376 ns but 0.742 ns with OCV against 0.7 ns in run 28 (an open item); sign-off ``clocks`` and ``slack`` in ``shift`` (run 28)
 
 The timing closure's changes to the clock tree (tap buffers, the insertion point, the shift mode
 and its tester timing) and the floorplans' growth allowance went to a third reviewer in the same
@@ -202,27 +202,27 @@ way.
      - A growth allowance of 9% from synthesized to routed cell area is below the plan's own 10% for placement alone. At 10% the top's 30,200 cells and four SRAMs fill 52.1% of the area outside the partitions, so the top fails 52% before any repair after placement.
      - high
      - The allowance comes from the routed levels, which had grown past 9% (54.35% and 52.66% in run 25): 12% in the partition and 14% at the top. The plan states both.
-     - utilization in the own layout target check on the routed levels (run 26)
+     - own checks ``layout_targets`` and ``layout_targets_demod`` on the routed levels: 51.44% top and 53.39% partition in run 28 (run 25 failed at 52.66% and 54.35%, and run 26 did not run them)
    * - CR-11
      - The shift rule left the skew limit out across the trees, and all four trees spread 0.86 ns in run 22, over 0.7 ns.
      - medium
      - The limit now holds in shift as well, measured flat over every flip-flop on ``scan_clk``: 0.253 ns, 0.548 ns with OCV, at the slow corner (run 26).
-     - flat skew and insertion script in shift (run 26)
+     - own check ``clock_skew`` in ``shift``: within 0.7 ns in run 26 (0.253 ns, 0.548 ns with OCV), and missed with OCV in run 28 (0.742 ns, plain 0.376 ns), an open item
    * - CR-12
      - Sign-off holds port registers within 3% of the period of their clock's mean, which is 0.225 ns on ``core_clk`` and 0.375 ns on ``adc_clk``, tighter than the skew limits, and the plan gave no such bound. The shallow ``adc_clk`` tree to the input registers can sit 0.45 ns from the mean.
      - medium
      - The plan gives the bound for each clock under Port registers.
-     - sign-off clocks in both modes at every corner (run 22 passes)
+     - sign-off ``clocks`` in both modes at every corner (runs 22 and 28 pass)
    * - CR-13
      - An even split of the 357 um of columns leaves the channelizer alone at 80% of the west column.
      - medium
      - None needed: the columns are sized from the units' measured areas, not evenly. The west column is 276 um wide and the east one 51 um at RTL freeze (run 28), and the placement of every level is legal.
-     - sign-off placement; own layout target check
+     - sign-off ``placement`` and ``routing`` of the chip with the columns sized from measured areas (run 28); not covered: no check measures a column's own utilization, and the floorplan target check holds only the share of each column's units placed inside it (east column 76% against 80% in run 28, an open item)
    * - CR-14
      - The domain reset synchronizers' clear pins take the clock monitors' and registers' requests, which toggle in shift, so not every reset pin follows ``rst_n`` in test mode as the plan said.
      - low
      - The plan now says so. The synchronizers' outputs are bypassed in test mode, and their removal is timed in ``shift``. The partitions' ``core_rst_n`` already has its own bypass (CR-4).
-     - sign-off slack, removal in shift at every corner (run 22)
+     - sign-off ``slack``, removal in ``shift`` at every corner (runs 22 and 28); own check ``flat_timing``, recovery and removal of every asynchronous reset in both modes (run 28); record path unit test ``test_mode`` in ``tests/record_path`` (domain reset requests in test mode leave every domain reset following ``rst_n``)
    * - CR-15
      - The shift entry said that paths between trees are timed as hold paths in both modes, while the crossings entry leaves hold out between ``core_clk`` and the other domains in ``func``.
      - low
@@ -232,9 +232,9 @@ way.
      - At ``TAPS`` 3, the lowest allowed, the plan's own counts give about 93,000 placed cells, so the rule that sets ``TAPS`` to come nearest 78,000 cannot meet the count.
      - low
      - The plan states the miss, and it stands as an open item with its three attempts.
-     - cell count in the runs table
+     - cell count in the runs table (94,848 placed cells in run 28), which stands as the open item ``cells_placed``
    * - CR-17
      - The SRAM's area did not follow from the rounded sides given (702.8 x 137.0 um is 96,284 um2), and the die's sides were the core's plus twice 340 um plus one.
      - low
      - The plan gives the LEF's sides (702.83 x 136.97 um). The die is the core plus the 340 um clearance, rounded up to the die's 1 um grid.
-     - floorplan target check
+     - floorplan target check and own check ``layout_targets`` (the core at least 340 um from every die edge, 340.2 to 340.4 um on a die of 2,597 x 3,841 um in run 28); not covered: the SRAM's sides are a correction of the plan's arithmetic that no test checks
