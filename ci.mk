@@ -11,10 +11,13 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) -m model.cases --check
 
-# The channelizer's bins reach no pin, so their bit-exact check against the model runs on the
-# channelizer's own testbench.
+# Unit testbenches of the channelizer, the partition's front and back ends, the router, the
+# record path and the top's smoke and trigger tests. The channelizer's bins reach no pin, so
+# their bit-exact check against the model runs on the channelizer's own testbench.
+UNIT_TESTS = channelizer demod_front demod_back router record_path top_smoke
+
 unit-test:
-	tests/channelizer/run.sh
+	status=0; for test in $(UNIT_TESTS); do tests/$$test/run.sh || status=1; done; exit $$status
 
 # Mutants joined with the first landing whose bench passed, and coverage at RTL freeze.
 function-check:
