@@ -14,6 +14,8 @@ parasitics, and the detailed router's violation count. Runs 21 to 23 give the si
 worst setup and hold over both modes and every corner, on its own extraction, and the detailed
 router's violation count. Runs 27 and 28 give the same, with the placed cell area and the routed
 utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat check's figures.
+Run 32 gives run 28's figures from a part of the sign-off command's checks, with the global
+router's final overflow.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +464,15 @@ utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat chec
      - 13,631 / 16,039 partition, 26,249 / 30,692 top
      - 53.39% partition, 51.44% top
      - :doc:`rtl_freeze`
+   * - 32
+     - demod
+     - routed, placement density 0.46 instead of 0.60 (part of sign-off, not kept)
+     - +0.343
+     - 0
+     - +0.062
+     - 0 (global route)
+     - 0 (router)
+     - 359,551
+     - 13,631 / 16,260
+     - 53.50%
+     - :doc:`partition_density`
