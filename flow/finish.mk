@@ -24,34 +24,66 @@ giresun_rx-fill: giresun_rx-seal
 	    > $(giresun_rx_DIR)/fill.log 2>&1 || { tail -5 $(giresun_rx_DIR)/fill.log; exit 1; }'
 	grep "^fill" $(giresun_rx_DIR)/fill.log
 
+# HAND-OFF PARASITICS
+# Each level is extracted again for each corner, in a session of its own, from the final database
+# that sign-off reads, with sign-off's rules, cut resistances and corner scales of capacitance.
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SPEF = $(BUILD)/handoff_spef
+SPEF_DB_demod = $(DEMOD_FINAL)_signoff.odb
+SPEF_DB_giresun_rx = $(GIRESUN_RX_FINAL)_signoff.odb
+
+# $(1) level, $(2) corner
+define corner_spef
+	$(STAMP) --key $(BUILD)/$(1)/stamps/spef_$(2).json --input $(SPEF_DB_$(1)) --input $(FLOW)/extract.tcl \
+	  --input $(ECO_RULES) --settings '$(FLOW)/timing.mk:ECO' --output $(HANDOFF_SPEF)/$(1)_$(2).spef -- bash -c '\
+	  env EXTRACT_DB=$(SPEF_DB_$(1)) EXTRACT_SPEF=$(HANDOFF_SPEF)/$(1)_$(2).spef EXTRACT_CORNER=$(2) \
+	    EXTRACT_RULES=$(ECO_RULES) EXTRACT_CUT_OHMS="$(ECO_CUT_OHMS)" EXTRACT_CAPACITANCE_SCALE="$(ECO_CAPACITANCE_SCALE)" \
+	    $(DATABASE_EXE) -threads $(THREADS) -exit -no_init $(FLOW)/extract.tcl > $(HANDOFF_SPEF)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_SPEF)/$(1)_$(2).log; exit 1; }'
+
+endef
+
+.PHONY: handoff-spef
+handoff-spef: demod-signoff-db $(CHIP_FINAL)
+	mkdir -p $(HANDOFF_SPEF)
+	$(foreach level,demod giresun_rx,$(foreach corner,$(HANDOFF_CORNERS),$(call corner_spef,$(level),$(corner))))
+
+# PAD ORDER
+# The pad order of the chip's final DEF, held to the plan's pinout. make pad-order also rewrites
+# the table of the integration notes.
+PAD_ORDER = $(PYTHON) $(FLOW)/pad_order.py $(CHIP_DIR)/giresun_rx.def --lef $(IO_LEFS)
+
+.PHONY: pad-order
+pad-order: $(CHIP_FINAL)
+	$(PAD_ORDER) --document doc/integration.rst
+
 # HAND-OFF VIEWS
 # The chip's sealed and filled GDS, the partition's GDS, abstract and timing views, both levels'
-# final netlists and extracted parasitics (the flow extracts once, at the kit's nominal rules),
-# the constraints of both modes of both levels, the pad order and the two reset results, each
-# listed in the manifest with the file it was copied from.
+# final netlists and their parasitics at every corner, the constraints of both modes of both
+# levels, the pad order and the two reset results, listed in the manifest with their checksums.
 HANDOFF = $(REPO)/build/handoff
 HANDOFF_FILES = \
   gds/giresun_rx.gds=$(CHIP_FILLED) \
   gds/demod.gds=$(BUILD)/demod/final/demod.gds \
   lef/demod.lef=$(VIEWS)/demod.lef \
-  lib/demod_slow.lib=$(VIEWS)/demod_slow.lib \
-  lib/demod_typ.lib=$(VIEWS)/demod_typ.lib \
-  lib/demod_fast.lib=$(VIEWS)/demod_fast.lib \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/demod_$(corner).lib=$(VIEWS)/demod_$(corner).lib) \
   netlist/giresun_rx.v=$(CHIP_DIR)/giresun_rx.v \
   netlist/demod.v=$(BUILD)/demod/final/demod.v \
-  spef/giresun_rx_nominal.spef=$(ECO_RESULTS)/6_final.spef \
-  spef/demod_nominal.spef=$(demod_RESULTS)/6_final.spef \
-  $(foreach sdc,$(DEMOD_MODES) $(GIRESUN_RX_MODES),sdc/$(notdir $(sdc))=$(REPO)/$(sdc)) \
-  results/reset_timing.txt=$(OWN_CHECKS_DIR)/flat_timing.txt \
-  results/clock_stop.txt=$(OWN_CHECKS_DIR)/clock_stop.txt
+  $(foreach level,giresun_rx demod,$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef=$(HANDOFF_SPEF)/$(level)_$(corner).spef)) \
+  $(foreach sdc,$(DEMOD_MODES) $(GIRESUN_RX_MODES),sdc/$(notdir $(sdc))=$(REPO)/$(sdc))
 
-# The two reset results go with the views: recovery and removal on every asynchronous reset from
-# the flat timing check, and the clock-stop netlist simulation. Each must pass.
+# The two reset results go with the views as short reports: recovery and removal on every
+# asynchronous reset from the flat timing check, and the clock-stop netlist simulation. Each must
+# pass, and the read test ends the target.
 .PHONY: handoff
-handoff: giresun_rx-fill demod-views
+handoff: giresun_rx-fill demod-views handoff-spef
 	$(MAKE) own-check-flat_timing own-check-clock_stop
 	rm -rf $(HANDOFF)
-	$(PYTHON) $(FLOW)/handoff.py $(HANDOFF) --def $(CHIP_DIR)/giresun_rx.def --top giresun_rx $(HANDOFF_FILES)
+	$(PAD_ORDER) --csv $(HANDOFF)/pads/giresun_rx_pad_order.csv
+	$(PYTHON) $(FLOW)/handoff.py $(HANDOFF) --repo $(REPO) $(HANDOFF_FILES) \
+	  --reset-timing $(OWN_CHECKS_DIR)/flat_timing.txt --clock-stop $(OWN_CHECKS_DIR)/clock_stop.txt \
+	  --written "pads/giresun_rx_pad_order.csv=flow/pad_order.py from $(patsubst $(REPO)/%,%,$(CHIP_DIR))/giresun_rx.def"
+	$(MAKE) handoff-check
 
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command in full on the

@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Collects the hand-off views into one folder, with the chip's pad order and a manifest."""
+"""Collects the hand-off views into one folder, writes the two reset results as short reports and
+lists every file in a manifest with its checksum and the commit that it was built from."""
 
 import argparse
-import csv
 import hashlib
 import re
 import shutil
+import subprocess
 from pathlib import Path
-
-PAD_MASTER = re.compile(r"sg13g2_IOPad\w+")
 
 
 def digest(path):
@@ -19,50 +18,66 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def pad_order(def_path, top):
-    """Each pad of the final DEF with its side, the offset of its lower or left edge along that side,
-    and its chip port."""
-    text = Path(def_path).read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    x0, y0, x1, y1 = (int(value) for value in
-                      re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
-    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
-    pads = []
-    for match in re.finditer(r"- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", components):
-        name, master, x, y, orient = match.groups()
-        if PAD_MASTER.fullmatch(master):
-            pads.append((name.replace("\\", ""), master, int(x), int(y)))
+def git(repo, *arguments):
+    result = subprocess.run(["git", "-C", str(repo), *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"hand-off: git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout.strip()
 
-    ports = {}
-    # The pad nets stand among the special nets, since the bond pads are joined by abutment.
-    nets = text[text.index("\nSPECIALNETS"):]
-    for match in re.finditer(r"- (\S+) \( PIN (\S+) \)(.*?);", nets, re.S):
-        for pad in re.finditer(r"\( (\S+) pad \)", match.group(3)):
-            ports[pad.group(1).replace("\\", "")] = match.group(2).replace("\\", "")
-    supplies = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS",
-                "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
 
-    rows = []
-    for name, master, x, y in pads:
-        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
-        side = min(distances, key=distances.get)
-        along = y if side in ("west", "east") else x
-        port = ports.get(name, supplies.get(master, ""))
-        rows.append((side, along / units, name, master, port))
-    side_order = {"north": 0, "east": 1, "south": 2, "west": 3}
-    rows.sort(key=lambda row: (side_order[row[0]], row[1]))
-    if len(rows) == 0:
-        raise SystemExit(f"no pads of {top} in {def_path}")
-    return rows
+def reset_timing(log):
+    """Recovery and removal of every corner and mode from the flat timing check's report."""
+    text = log.read_text()
+    rows = re.findall(r"^(slow|fast)\s+(func|shift)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s", text, re.M)
+    verdict = re.search(r"^flat_timing: .* (PASS|FAIL)$", text, re.M)
+    if len(rows) != 4 or verdict is None:
+        raise SystemExit(f"hand-off: {log} has no table of four corner and mode runs and no verdict")
+    lines = ["Recovery and removal on every asynchronous reset pin, the chip timed flat with its four partitions",
+             "",
+             f"{'corner':8}{'mode':8}{'recovery (ns)':>15}{'removal (ns)':>15}"]
+    worst = []
+    for corner, mode, _, _, recovery, removal in rows:
+        lines.append(f"{corner:8}{mode:8}{float(recovery):>+15.3f}{float(removal):>+15.3f}")
+        worst += [float(recovery), float(removal)]
+    lines.append("")
+    synchronizers = sorted(set(re.findall(r"removal left out at (\d+) reset synchronizer stages", text)))
+    constants = sorted(set(re.findall(r"reset from constant: (\d+) pins", text)))
+    if synchronizers:
+        lines.append(f"Removal is not timed at the {', '.join(synchronizers)} reset synchronizer stages, "
+                     f"whose own clock resolves the release.")
+    if constants:
+        lines.append(f"{', '.join(constants)} reset pins are held by a constant and have neither check.")
+    passed = verdict.group(1) == "PASS" and min(worst) >= 0
+    lines.append(f"reset timing: worst recovery or removal {min(worst):+.3f} ns, {'PASS' if passed else 'FAIL'}")
+    return "\n".join(lines) + "\n", passed
+
+
+def clock_stop(log):
+    text = log.read_text().strip().splitlines()
+    if not text or not re.match(r"clock_stop: .* (PASS|FAIL)$", text[-1]):
+        raise SystemExit(f"hand-off: {log} ends with no verdict")
+    lines = ["Netlist simulation of both final netlists in mid-packet traffic: adc_clk stops for 10 us at 100 us",
+             "and host_clk for 10 us at 200 us, and every channel must capture its next packet whole",
+             "",
+             text[-1]]
+    return "\n".join(lines) + "\n", text[-1].endswith("PASS")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
     parser.add_argument("files", nargs="+", help="NAME=SOURCE, NAME relative to the folder")
-    parser.add_argument("--def", dest="def_path", required=True, help="the chip's final DEF, for the pad order")
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--repo", type=Path, required=True)
+    parser.add_argument("--reset-timing", type=Path, required=True, help="the flat timing check's report")
+    parser.add_argument("--clock-stop", type=Path, required=True, help="the clock-stop simulation's report")
+    parser.add_argument("--written", nargs="*", default=[],
+                        help="NAME=HOW for files already written into the folder")
     args = parser.parse_args()
+    repo = args.repo.resolve()
+
+    def shown(path):
+        path = Path(path).absolute()
+        return str(path.relative_to(repo)) if path.is_relative_to(repo) else str(path)
 
     entries = []
     missing = []
@@ -74,25 +89,41 @@ def main():
         target = args.folder / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, target)
-        entries.append((name, source))
+        entries.append((name, shown(source)))
     if missing:
         raise SystemExit("hand-off: missing " + ", ".join(missing))
 
-    # Pad order, north and south west to east, east and west south to north
-    order = args.folder / "pads" / f"{args.top}_pad_order.csv"
-    order.parent.mkdir(parents=True, exist_ok=True)
-    with open(order, "w", newline="") as handle:
-        writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["side", "offset_um", "instance", "master", "port"])
-        for row in pad_order(args.def_path, args.top):
-            writer.writerow(row)
-    entries.append((str(order.relative_to(args.folder)), f"written from {args.def_path}"))
+    # RESET RESULTS
+    failed = []
+    for name, (text, passed), source in [
+        ("results/reset_timing.txt", reset_timing(args.reset_timing), args.reset_timing),
+        ("results/clock_stop.txt", clock_stop(args.clock_stop), args.clock_stop),
+    ]:
+        (args.folder / name).parent.mkdir(parents=True, exist_ok=True)
+        (args.folder / name).write_text(text)
+        entries.append((name, f"summary of {shown(source)}"))
+        if not passed:
+            failed.append(name)
 
+    for spec in args.written:
+        name, _, how = spec.partition("=")
+        if not (args.folder / name).is_file():
+            raise SystemExit(f"hand-off: {name} was not written")
+        entries.append((name, how))
+
+    # MANIFEST
+    commit = git(repo, "rev-parse", "HEAD")
+    described = git(repo, "describe", "--always", "--dirty")
+    dirty = bool(git(repo, "status", "--porcelain", "--untracked-files=no"))
     with open(args.folder / "MANIFEST.tsv", "w") as handle:
+        handle.write(f"# commit {commit}{' dirty' if dirty else ''}\n")
+        handle.write(f"# describe {described}\n")
         handle.write("file\tsha256\tsource\n")
         for name, source in entries:
             handle.write(f"{name}\t{digest(args.folder / name)}\t{source}\n")
-    print(f"hand-off: {len(entries)} files in {args.folder}")
+    print(f"hand-off: {len(entries)} files in {args.folder}, commit {described}")
+    if failed:
+        raise SystemExit("hand-off: reset result failed: " + ", ".join(failed))
 
 
 if __name__ == "__main__":
