@@ -77,3 +77,20 @@ own-checks-bad: giresun_rx-signoff-db
 	  --partition-spef $(OWN_PARTITION_SPEF) \
 	  --simulator '$(OWN_SIMULATOR)' --timer '$(OWN_TIMER)' --lef $(TECH_LEF) $(CELL_LEFS) $(IO_LEFS) \
 	  --work $(OWN_CHECKS_DIR)/bad_inputs | tee $(OWN_CHECKS_DIR)/bad_inputs.txt
+
+# HAND-OFF READ TEST
+# The hand-off folder read as a new user would, with the kit's files from PDK_ROOT. The standard
+# cells' Liberty is the flow's copy of the kit's, which the levels were built and signed off with,
+# because PDK_ROOT holds a later revision of it.
+HANDOFF_CHECK = $(PYTHON) tests/handoff/read_test.py --cell-liberty $(PLATFORM_DIR)/lib --jobs $(THREADS)
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	$(HANDOFF_CHECK) $(HANDOFF) --work $(REPO)/build/handoff_check | tee $(REPO)/build/handoff_check.txt
+
+# Each bad input is one broken view in a copy of the hand-off, and a pad on a wrong edge of the
+# chip's final DEF, and each must fail for its own fault.
+handoff-check-bad:
+	$(PYTHON) tests/handoff/bad_handoff.py --handoff $(HANDOFF) --unsealed-gds $(CHIP_DIR)/giresun_rx.gds \
+	  --def $(CHIP_DIR)/giresun_rx.def --lef $(IO_LEFS) --work $(REPO)/build/handoff_bad -- $(HANDOFF_CHECK) \
+	  | tee $(REPO)/build/handoff_bad.txt
