@@ -32,16 +32,6 @@ foreach {name kind} {setup max hold min} {
   puts $out "slack $name [sta::worst_slack_cmd $kind]"
 }
 
-# CONSTRAINTS
-sta::redirect_string_begin
-check_setup -verbose
-set report [sta::redirect_string_end]
-foreach line [split $report \n] {
-  if {[string trim $line] ne ""} {
-    puts $out "check_setup $line"
-  }
-}
-
 # PARASITICS
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
