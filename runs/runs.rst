@@ -13,7 +13,9 @@ slack after the tree or after the global route repair, with propagated clocks an
 parasitics, and the detailed router's violation count. Runs 21 to 23 give the sign-off command's
 worst setup and hold over both modes and every corner, on its own extraction, and the detailed
 router's violation count. Runs 27 and 28 give the same, with the placed cell area and the routed
-utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat check's figures.
+utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat check's figures. Run 33
+gives the hand-off read test's worst setup and hold over both levels, both modes and the slow and
+fast corners, on the hand-off's own views.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +464,15 @@ utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat chec
      - 13,631 / 16,039 partition, 26,249 / 30,692 top
      - 53.39% partition, 51.44% top
      - :doc:`rtl_freeze`
+   * - 33
+     - both
+     - hand-off views at three corners, read back by the read test
+     - +0.364 partition, +0.289 chip
+     - 0
+     - +0.072 partition, +0.097 chip
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff_views`
