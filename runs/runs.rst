@@ -15,7 +15,8 @@ worst setup and hold over both modes and every corner, on its own extraction, an
 router's violation count. Runs 27 and 28 give the same, with the placed cell area and the routed
 utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat check's figures.
 Run 32 gives run 28's figures from a part of the sign-off command's checks, with the global
-router's final overflow.
+router's final overflow. Run 33 gives the hand-off read test's worst setup and hold over both
+levels, both modes and the slow and fast corners, on the hand-off's own views.
 
 .. list-table::
    :header-rows: 1
@@ -476,3 +477,15 @@ router's final overflow.
      - 13,631 / 16,260
      - 53.50%
      - :doc:`partition_density`
+   * - 33
+     - both
+     - hand-off views at three corners, read back by the read test
+     - +0.364 partition, +0.289 chip
+     - 0
+     - +0.072 partition, +0.097 chip
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff_views`
