@@ -200,7 +200,8 @@ byte. Bytes of one chunk may be separated by idle cycles only while
 written.
 
 The four record FIFOs are served round robin, one whole chunk at a time,
-starting from FIFO 0 after reset. An empty FIFO is skipped.
+starting from FIFO 0 after every reset of the ``host`` side. An empty FIFO is
+skipped.
 
 ``host_pause`` is taken on the rising edge of ``host_clk``. When it is first
 high at edge n, at most two more bytes are transferred, at edges n+1 and n+2,
@@ -440,7 +441,7 @@ its own clock. Nothing here resets the ``core_clk`` domain, which is reset by
    * - Event
      - What happens
    * - ``rst_n`` low
-     - every domain is reset; the chip starts as after power-up once ``rst_n`` rises and each clock has run
+     - every domain is reset; the chip starts as after power-up once ``rst_n`` rises and each clock has run, and the ``adc`` side leaves reset after two ``adc_clk`` edges, as after an ``adc_clk`` return
    * - ``adc_clk`` stop
      - declared after 16 core cycles with no ``adc_clk`` edge; the core takes the words already in the capture FIFO, requests the ``adc`` reset, clears its read side and pulses ``flush``; ``ADC_STOPS`` counts it; open packets end truncated
    * - ``adc_clk`` return
