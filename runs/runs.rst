@@ -465,6 +465,18 @@ levels, both modes and the slow and fast corners, on the hand-off's own views.
      - 13,631 / 16,039 partition, 26,249 / 30,692 top
      - 53.39% partition, 51.44% top
      - :doc:`rtl_freeze`
+   * - 30
+     - both
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`reset_tests`
    * - 32
      - demod
      - routed, placement density 0.46 instead of 0.60 (part of sign-off, not kept)
