@@ -31,10 +31,15 @@ class Packet:
     rate_mbps: float
     short_preamble: bool
     offset_hz: float = 0.0
+    clock_ppm: float = 0.0         # transmitter's symbol clock against the nominal chip rate
 
     @property
     def bin(self):
         return self.channel - 1
+
+    @property
+    def chip_rate(self):
+        return dsss.CHIP_RATE * (1 + self.clock_ppm * 1e-6)
 
     @property
     def chip_count(self):
@@ -42,7 +47,7 @@ class Packet:
 
     @property
     def airtime_us(self):
-        return self.chip_count / dsss.CHIP_RATE * 1e6
+        return self.chip_count / self.chip_rate * 1e6
 
 
 @dataclass(frozen=True)
@@ -88,9 +93,9 @@ def place(packets, seed):
     for packet in packets:
         if abs(packet.offset_hz) > MAX_OFFSET_HZ:
             raise ValueError(f"carrier offset {packet.offset_hz} Hz is out of range")
-        edge = packet.start_us * 1e-6 + generator.uniform(0, 1) / dsss.CHIP_RATE
+        edge = packet.start_us * 1e-6 + generator.uniform(0, 1) / packet.chip_rate
         phase = generator.uniform(0, 2 * np.pi)
-        trailing = edge + packet.chip_count / dsss.CHIP_RATE
+        trailing = edge + packet.chip_count / packet.chip_rate
         first = int(np.ceil(edge * SAMPLE_RATE))
         last = int(np.ceil(trailing * SAMPLE_RATE)) - 1
         placements.append(Placement(packet, edge, phase, first, last))
@@ -128,19 +133,19 @@ def concurrency(placements):
     return peak
 
 
-def shape(chips, edge):
+def shape(chips, edge, chip_rate=dsss.CHIP_RATE):
     """Chips shaped and resampled to the ADC grid.
 
     Returns the index of the first word and the complex baseband from there.
     """
-    chip_period = 1 / dsss.CHIP_RATE
+    chip_period = 1 / chip_rate
     first_centre = edge + chip_period / 2
     start = int(np.floor((first_centre - PULSE_SPAN * chip_period) * SAMPLE_RATE))
     stop = int(np.ceil((first_centre + (len(chips) - 1 + PULSE_SPAN) * chip_period)
                        * SAMPLE_RATE))
     start = max(start, 0)
     times = np.arange(start, stop + 1) / SAMPLE_RATE
-    position = (times - first_centre) * dsss.CHIP_RATE
+    position = (times - first_centre) * chip_rate
     nearest = np.floor(position).astype(int)
     baseband = np.zeros(len(times), dtype=complex)
     for step in range(-PULSE_SPAN, PULSE_SPAN + 2):
@@ -155,7 +160,7 @@ def packet_signal(placement):
     """Unit-RMS baseband of a placed packet: first word index and samples."""
     packet = placement.packet
     chips = dsss.packet_chips(packet.psdu, packet.rate_mbps, packet.short_preamble)
-    start, baseband = shape(chips, placement.edge)
+    start, baseband = shape(chips, placement.edge, packet.chip_rate)
     on_air = baseband[placement.first_word - start:placement.last_word - start + 1]
     return start, baseband / np.sqrt(np.mean(np.abs(on_air) ** 2))
 

@@ -348,10 +348,19 @@ def test_case_decodes(builder):
     assert len(listed) == len(placements)
     by_start = {(placement.packet.bin, placement.first_word): placement
                 for placement in placements}
+    damaged = 0
     for bin_number, first, last, words in listed:
         placement = by_start[(bin_number, first)]
         assert placement.last_word == last
-        assert received_words(samples, placement) == words
+        if not case.decoded:
+            assert received_words(samples, placement) == words
+            continue
+        packet = placement.packet
+        sent = chunks.packet_chunks(packet.bin, packet.psdu, packet.rate_mbps, packet.short_preamble)
+        assert words[:2] == sent[:2] and len(words) == len(sent)
+        damaged += words != sent
+    # Below the sensitivity limit some payloads must carry byte errors, or the case tests nothing
+    assert damaged > 0 or not case.decoded
 
 
 def test_cases_check_passes():
