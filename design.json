@@ -26,7 +26,8 @@
       "+test=rst_mid",
       "+test=overflow",
       "+test=pause",
-      "+test=sensitivity"
+      "+test=sensitivity",
+      "+test=margins"
     ]
   },
   "spec": "doc/interface.rst",
