@@ -235,6 +235,11 @@ CLOCK_TOLERANCE_PPM = 25.0
 CLOCK_STRESS_PPM = 100.0
 MARGINS_SNR_DB = -4.0
 
+# The last round starts a block later than the scheduler puts it. That brings partition 0's
+# decision on the header of channel 4 into the cycle before a block boundary, where the flush of
+# a router commit can fall in the very next cycle.
+FLUSH_ROUND_DELAY_US = 0.05
+
 
 def margins_case():
     """11 Mb/s packets below the sensitivity limit, from transmitters whose chip clocks are off.
@@ -242,17 +247,21 @@ def margins_case():
     Channels 4 and 9 go first at the standard's clock tolerance, with opposite
     signs, then channels 3, 8 and 13 at four times it. The noise leaves byte
     errors in the payloads, and the bit-exact receiver predicts them, so a
-    changed bin or timing correction shows as a changed byte.
+    changed bin or timing correction shows as a changed byte. Short packets on
+    channels 4 and 9 follow, which the testbench cuts with a router commit as
+    their headers are decided.
     """
     generator = np.random.default_rng(808)
     packets = []
     rounds = (((4, CLOCK_TOLERANCE_PPM), (9, -CLOCK_TOLERANCE_PPM)),
-              ((3, -CLOCK_STRESS_PPM), (8, CLOCK_STRESS_PPM), (13, -CLOCK_STRESS_PPM)))
-    lengths = ((150, 151), (100, 101))
-    for plan, length in zip(rounds, lengths):
+              ((3, -CLOCK_STRESS_PPM), (8, CLOCK_STRESS_PPM), (13, -CLOCK_STRESS_PPM)),
+              ((4, 0.0), (9, 0.0)))
+    lengths = ((150, 151), (100, 101), (12, 13))
+    delays = (0.0, 0.0, FLUSH_ROUND_DELAY_US)
+    for plan, length, delay in zip(rounds, lengths, delays):
         for channel, ppm in plan:
             packet = add_packet(packets, generator, channel, 11, True, length, LEAD_US, offsets=True)
-            packets[-1] = dataclasses.replace(packet, clock_ppm=ppm)
+            packets[-1] = dataclasses.replace(packet, clock_ppm=ppm, start_us=packet.start_us + delay)
     return Case("margins", 808, packets, duration_words(packets), MARGINS_SNR_DB, decoded=True)
 
 
