@@ -233,7 +233,7 @@ def sensitivity_case():
 # IEEE Std 802.11-2020, Clause 16: the transmitter's chip clock within +-25 ppm
 CLOCK_TOLERANCE_PPM = 25.0
 CLOCK_STRESS_PPM = 100.0
-MARGINS_SNR_DB = -4.0
+MARGINS_SNR_DB = -5.0
 
 # The last round starts a block later than the scheduler puts it. That brings partition 0's
 # decision on the header of channel 4 into the cycle before a block boundary, where the flush of
