@@ -340,7 +340,7 @@ BENCH_LEAD_WORDS = 79
 def decoded_lines(case, words):
     """Packet lines of the bit-exact receiver's chunks.
 
-    A reception takes the air words of the packet on its bin whose preamble
+    A reception takes the air words of the packet on its bin whose air time
     holds its SFD, or, where none does, the words from its SFD to its end.
     """
     placements = band.place(case.packets, case.seed)

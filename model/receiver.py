@@ -23,7 +23,6 @@ TAPS = 3                 # the chip's channelizer
 BINS = 16
 
 # SFD search of the back end, with both preambles enabled
-WINDOW_SYMBOLS = 16
 SEARCH_LIMIT = 144
 
 
