@@ -238,3 +238,52 @@ way.
      - low
      - The plan gives the LEF's sides (702.83 x 136.97 um). The die is the core plus the 340 um clearance, rounded up to the die's 1 um grid.
      - floorplan target check
+
+Mutants argued unreachable
+--------------------------
+
+After the mutant closure of run 29 these survivors remain at the two levels. We read each one
+against the RTL and give the rule that keeps every input from reaching it. Four more survive
+without such an argument: partition 14, whose changed fill count is reached by some locks (run
+record of the mutant closure), and partition 109 and chip 94 and 107 in control logic, which were
+not analysed. Registers without reset are judged from the partition's reset, which holds
+``core_rst_n`` low for at least three ``core_clk`` edges after ``rst_n`` rises (synchronizer and
+partition retiming), while ``core_clk`` runs. The specification lets only ``adc_clk`` and
+``host_clk`` stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
+
+   * - Mutant
+     - Change
+     - Why no input reaches it
+     - Directed attempt
+   * - partition 10
+     - ``stage2_faint`` is never reset (decision stage, line 129)
+     - It is loaded on every edge, and read only through ``faint_next``, which counts only when ``stage2_valid`` is set. ``stage2_valid`` is reset, and is set only on the edge after ``result_valid``, which is the same edge that loads ``stage2_faint``.
+     - none; the reset run ``rst_mid`` resets the partition in mid-traffic
+   * - partition 17, control 101
+     - the ``flush`` term, or the ``!locked[entry]`` term, of the event bank's first branch taken away for ``kinds`` (line 77)
+     - ``kinds[entry]`` is written only with ``event_valid`` for that context, and the chip stage makes ``event_valid`` from ``locked[slot_r5] && !flush`` for the same context (chip stage, line 180). Neither term can change ``kinds``.
+     - the margins run's router commit flushes the partitions with symbols in flight
+   * - partition 98
+     - ``symbol_bit_count`` is never reset (decision stage, line 249)
+     - It is loaded on every edge, and the back end reads it only with ``symbol_valid``, whose ``output_valid`` is reset and loaded on the same edge.
+     - none
+   * - chip 0
+     - ``sample_valid`` of ``u_demod2`` is never reset (partition pins, line 63)
+     - It is loaded from ``in_valid`` on every edge, and the top's pin register that drives ``in_valid`` is held low by the core reset for the same three edges or more, so it reads 0 before the partition leaves reset.
+     - none; ``rst_mid`` asserts ``rst_n`` with samples on every pin
+   * - chip 3
+     - ``level3_metrics`` of ``u_demod2`` is never reset (CCK correlator, line 190)
+     - It is loaded on every edge and read only while ``level3_valid`` is set, which is reset and loaded on the same edge from ``level2_valid``.
+     - none
+   * - chip 18
+     - ``symbol_fresh`` of ``u_demod2`` is never reset (lock control, line 42)
+     - It keeps its start value through reset, but it is read only at a locked context's symbol decisions. A context locks only through ``gained``, which sets ``symbol_fresh`` in the same edge, so its start value is never read.
+     - none
+   * - chip 30
+     - bit 3 of the fill count inverted in ``fill + 7'd1`` of ``u_demod1`` (input stage, line 64)
+     - The fill count only feeds the detector's clamp, which acts when the lock position plus the count is below 40. The count restarts only at reset, a flush or a disable, and the detector needs three 20-sample windows, so the first lock comes at the 61st sample. From the 58th sample on, the changed count never reads below 49 (it runs 9, 2, 11, 4 and so on up to 64), so the clamp is off for every lock, as it is in the RTL.
+     - none beyond the runs' flushes (``adc_clk`` stops, router commits), each followed by locks
