@@ -462,3 +462,15 @@ utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat chec
      - 13,631 / 16,039 partition, 26,249 / 30,692 top
      - 53.39% partition, 51.44% top
      - :doc:`rtl_freeze`
+   * - 29
+     - both
+     - bench, mutant closure on the frozen RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants_closure`
