@@ -165,7 +165,10 @@ reaches it.
 Not run
 -------
 
-- Gate simulation of the new run on the netlists, and the whole sign-off of either level, were
-  not run here.
+- The sign-off command's gate simulation and the whole sign-off of either level were not run.
+  The ``margins`` run was repeated by hand on run 28's netlists, built as the command builds them:
+  it passes on the synthesized netlists of both levels from three random starts and from all ones,
+  and on the final netlists from two random starts. The third random start and all ones on the
+  final netlists were not run.
 - The directed attempts on the registers without reset are the existing reset runs; no new
   stimulus was written for them, since no input reaches them.
