@@ -120,7 +120,7 @@ Every survivor of run 28, with the command's own note, and what became of it.
      - Outcome
    * - partition 5
      - ``rtl/demod_front_chip.sv:263: u_front.u_chip.slot_r6[1] stuck at 0 as the condition of 'error_valid[ended_half][slot_r6]'``
-     - caught by ``margins`` (contexts 2 and 3 of partition 0 change bytes)
+     - caught by ``margins`` (by hand, contexts 2 and 3 of partition 0 change bytes)
    * - partition 10
      - ``rtl/demod_front_decision.sv:129: u_front.u_decision.stage2_faint is never reset``
      - argued unreachable (design review, Mutants argued unreachable)
@@ -144,10 +144,10 @@ Every survivor of run 28, with the command's own note, and what became of it.
      - argued unreachable
    * - chip 6
      - ``rtl/channelizer.sv:71: u_channelizer.line[618] stuck at 0``
-     - caught by ``margins`` (bins 3 and 12 change bytes)
+     - caught by ``margins`` (by hand, bins 3 and 12 change bytes)
    * - chip 12
      - ``rtl/demod_front_chip.sv:263: bit 26 of 'errors[ended_half]' stuck at 0 in 'errors[ended_half][slot_r6]'`` (``u_demod0``)
-     - caught by ``margins`` at -5 dB (bin 3 changes bytes)
+     - caught by ``margins`` at -5 dB (by hand, bin 3 changes bytes)
    * - chip 30
      - ``rtl/demod_front_input.sv:64: u_demod1.u_front.u_input.fill[3] inverted in 'fill + 7'd1'``
      - argued unreachable
@@ -157,7 +157,7 @@ Every survivor of run 28, with the command's own note, and what became of it.
 
 Partition mutant 14 is not unreachable, as the pending list had it. Its fill count passes 64, runs
 to 127 and wraps to 0, so a lock whose window position plus the count reaches 128, or whose count
-is 0, takes the clamp for a lock near a flush and starts its read up to 40 samples early. About one
+is 0, takes the clamp for a lock near a flush and starts its read 24 to 43 samples early. About one
 lock in six does so. The margins case at -4 dB reached it once (context 3, count 124, position
 14), and the receiver model with the change gave the same chunks. At -5 dB no lock of partition 0
 reaches it.
