@@ -465,6 +465,18 @@ levels, both modes and the slow and fast corners, on the hand-off's own views.
      - 13,631 / 16,039 partition, 26,249 / 30,692 top
      - 53.39% partition, 51.44% top
      - :doc:`rtl_freeze`
+   * - 29
+     - both
+     - bench, mutant closure on the frozen RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants_closure`
    * - 30
      - both
      - bench
