@@ -46,6 +46,9 @@ foreach inst [$block getInsts] {
   set master([$inst getName]) [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if {$::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set standing {}
 foreach inst [$block getInsts] {

@@ -19,6 +19,13 @@ ECO_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 Top
 ECO_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.03
+# Before the repair the chip's clock branches are balanced again on the routed extraction. The
+# partition's slow view is written from its extraction at unit capacitance, while sign-off and the
+# flat check scale the slow corner's by 1.12, so the flat check finds 1.294 ns from a partition's
+# pin to the mean of its registers, against the view's 1.118 ns (run 31). The balance adds the
+# difference.
+ECO_CLOCK_TCL = $(FLOW)/giresun_rx/routed_clock.tcl
+ECO_PARTITION_EXCESS = 0.176
 
 # The partition ends with its final stage.
 DEMOD_FINAL = $(BUILD)/demod/final/demod
@@ -33,12 +40,13 @@ giresun_rx-eco: giresun_rx-signoff-db
 	    $(DATABASE_EXE) -threads $(THREADS) -exit -no_init $(FLOW)/eco_extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/extract.log; exit 1; }'
 	$(STAMP) --key $(giresun_rx_DIR)/stamps/eco.json --input $(giresun_rx_RESULTS)/6_final.odb --input $(ECO_DIR)/routed.spef \
-	  --input $(FLOW)/eco.tcl --input $(FLOW)/modes.tcl $(foreach f,$(GIRESUN_RX_MODES) $(ECO_LIBS_slow) $(ECO_LIBS_typ) $(ECO_LIBS_fast),--input $(f)) \
+	  --input $(FLOW)/eco.tcl --input $(FLOW)/modes.tcl --input $(ECO_CLOCK_TCL) --input $(FLOW)/giresun_rx/clock_common.tcl $(foreach f,$(GIRESUN_RX_MODES) $(ECO_LIBS_slow) $(ECO_LIBS_typ) $(ECO_LIBS_fast),--input $(f)) \
 	  --settings '$(FLOW)/timing.mk:ECO' --output $(ECO_RESULTS)/6_1_fill.odb -- bash -c '\
 	  env ECO_DB=$(giresun_rx_RESULTS)/6_final.odb ECO_SPEF=$(ECO_DIR)/routed.spef ECO_DIR=$(ECO_DIR) \
 	    ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	    ECO_CAPACITANCE_SCALE="$(ECO_CAPACITANCE_SCALE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CORNERS="slow typ fast" SLOW_LIB_FILES="$(ECO_LIBS_slow)" \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_TCL=$(ECO_CLOCK_TCL) ECO_PARTITION_EXCESS=$(ECO_PARTITION_EXCESS) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SRAM=$(SRAM) \
+	    PARTITION_VIEWS=$(VIEWS) CORNERS="slow typ fast" SLOW_LIB_FILES="$(ECO_LIBS_slow)" \
 	    TYP_LIB_FILES="$(ECO_LIBS_typ)" FAST_LIB_FILES="$(ECO_LIBS_fast)" \
 	    LEVEL_SDC=$(REPO)/$(GIRESUN_RX_SDC) LEVEL_SHIFT_SDC=$(REPO)/constraints/giresun_rx_shift.sdc \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \

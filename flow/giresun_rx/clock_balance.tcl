@@ -1,38 +1,11 @@
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] clock_common.tcl]
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PARTITION INSERTION
-# The partition's slow view gives its insertion as clock tree path tables against the slew at its
-# pin. The mean of the earliest and latest is what the top's registers are balanced to.
-proc ::view_insertion {lib_file slew} {
-  set text [read [set handle [open $lib_file]]]
-  close $handle
-  set total 0.0
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"}]
-    regexp $pattern $text -> template values
-    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}]
-    regexp $pattern $text -> index
-    set index [split $index ,]
-    set values [split $values ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      set upper [lindex $index $i]
-      if {$slew <= $upper} {
-        set lower [lindex $index [expr {$i - 1}]]
-        set share [expr {($slew - $lower) / ($upper - $lower)}]
-        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
-        break
-      }
-    }
-    set total [expr {$total + $value}]
-  }
-  return [expr {$total / 2.0}]
-}
-
 set partition_arrivals {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -104,51 +77,6 @@ estimate_parasitics -placement
 # arrival at the registers behind it meets the target. Delay cells go at the input, largest
 # first, and one that overshoots is swapped for the next smaller. The walk to the registers goes
 # through buffers, inverters and clock gates.
-proc ::tap_registers {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master eq $::env(CLOCK_GATE_CELL)} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {[string match sg13g2_buf_* $master]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } elseif {[string match sg13g2_inv_* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $pins
-}
-
-# A falling-edge register's clock pin rises half a period after the others, behind its inverter,
-# so any pin more than 5 ns from the median is left out of the mean.
-proc ::mean_arrival {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
-  }
-  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-  set total 0.0
-  set count 0
-  foreach arrival $arrivals {
-    if {abs($arrival - $median) <= 5.0} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
 proc ::delay_input {input name pins target} {
   set block [ord::get_db_block]
   set delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.1}
@@ -273,6 +201,93 @@ proc ::remove_unloaded {net} {
   }
 }
 
+# HOST TREE LEAVES
+# The tree builder balances the host_clk tree on its own, and in one build of run 31 it still fed
+# a branch to the east column back from 300 um inside the north band, 0.1 ns late. Each leaf that
+# is late on its own registers is therefore moved to the net of the same tree, and of the same
+# phase, that brings it nearest the median without passing it, and every leaf is then delayed to
+# the latest. Only this tree is balanced: the adc_clk tree is kept shallow for the ADC input
+# hold, and the spi_clk tree's 65 registers lie within 10 ps.
+proc ::driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+set host_mux [$block findInst u_host_clock_mux.u_cell]
+set pending [list [[$host_mux findITerm X] getNet]]
+set tree_nets {}
+set leaves {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+    set pins [::tap_registers $output]
+    set direct 0
+    foreach other [$output getITerms] {
+      if {[[$other getMTerm] getName] in {CLK GATE_N}} {
+        set direct 1
+      }
+    }
+    if {$direct && [llength $pins]} {
+      lappend leaves [list $inst $pins]
+    } else {
+      lappend pending $output
+    }
+  }
+}
+set means {}
+foreach leaf $leaves {
+  lappend means [::mean_arrival [lindex $leaf 1]]
+}
+set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf inst pins
+  set input [$inst findITerm A]
+  if {[::mean_arrival $pins] <= $median + 0.05} {
+    continue
+  }
+  set phase [::driver_arrival [$input getNet]]
+  set feeds {}
+  foreach net $tree_nets {
+    set arrival [::driver_arrival $net]
+    if {$arrival ne "" && abs($arrival - $phase) < 5.0} {
+      lappend feeds $net
+    }
+  }
+  lassign [::best_feed $input $pins $feeds $median] feed mean
+  incr moved
+}
+set host_target 0.0
+foreach leaf $leaves {
+  set host_target [expr {max($host_target, [::mean_arrival [lindex $leaf 1]])}]
+}
+set added 0
+foreach leaf $leaves {
+  lassign $leaf inst pins
+  lassign [::delay_input [$inst findITerm A] "[$inst getName]_host" $pins $host_target] mean count
+  incr added $count
+}
+detailed_placement
+estimate_parasitics -placement
+set means {}
+foreach leaf $leaves {
+  lappend means [::mean_arrival [lindex $leaf 1]]
+}
+set means [lsort -real $means]
+puts [format "Clock balance: host_clk tree, %d leaves, median %.3f ns, %d late leaves tried on earlier nets, %d delay cells, leaf means %.3f to %.3f ns (target %.3f)" \
+  [llength $leaves] $median $moved $added [lindex $means 0] [lindex $means end] $host_target]
+
 # SHIFT TARGET
 # In shift each clock mux passes the core_clk tree into its own tree, and the host tree takes
 # 1.8 ns below its mux, so from no point of the trunk can its registers meet the partitions' mean.
@@ -320,7 +335,9 @@ estimate_parasitics -placement
 puts [format "Clock balance: target %.3f ns, partitions' mean %.3f ns" $target $partition_mean]
 
 # PARTITION TAP DELAYS
-# A later target is met in the partitions by delay at the input of each partition's tap.
+# Each partition's tap is moved to the trunk net that brings its pin nearest the target without
+# passing it, and delayed from there. Fed from the column's branch as planned, the pins came
+# 0.05 ns late in a narrower west column, with nothing to take away.
 set added 0
 foreach inst [$block getInsts] {
   if {![info exists partition_insertion([$inst getName])]} {
@@ -330,6 +347,7 @@ foreach inst [$block getInsts] {
   set pin [$inst getName]/core_clk
   set before [get_property [get_pins $pin] arrival_max_rise]
   set pin_target [expr {$target - $leaf_estimate_excess - $partition_insertion([$inst getName])}]
+  lassign [::best_feed [$tap findITerm A] [list $pin] $trunk_feeds $pin_target] feed
   lassign [::delay_input [$tap findITerm A] [$tap getName] [list $pin] $pin_target] mean count
   incr added $count
   puts [format "Clock balance: %-28s pin %.3f -> %.3f ns (pin target %.3f), %d delay cells" \

@@ -1,0 +1,234 @@
+source [file join [file dirname [info script]] clock_common.tcl]
+
+# ROUTED BALANCE
+# The tree step balances on parasitics estimated from placement, and the routed trees then drift
+# apart by branch: in a build of run 31 the partitions' pins came 0.03 to 0.12 ns later than
+# estimated and the channelizer's taps earlier, which left core_clk 0.37 ns apart and host_clk
+# 0.38. Here every branch is measured on the routed extraction. Each core_clk branch is delayed at
+# its input to the latest, and the host_clk tree is slowed by weaker drives. The core_clk delays
+# are all chosen before any cell goes in, because a changed net loses its extracted parasitics.
+# Each cell counts at its median delay in the routed chip at the slow corner.
+set ::delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.13}
+
+proc ::delay_chain {short} {
+  set chain {}
+  foreach {cell delay} $::delay_cells {
+    while {$delay < $short + 0.03} {
+      lappend chain $cell
+      set short [expr {$short - $delay}]
+    }
+  }
+  return $chain
+}
+
+# Clock gates are marked not to be touched, so the mark is lifted while their clock pin moves.
+proc ::insert_chain {input name chain} {
+  set block [ord::get_db_block]
+  set owner [$input getInst]
+  set locked [$owner isDoNotTouch]
+  $owner setDoNotTouch 0
+  lassign [$owner getLocation] x y
+  set count 0
+  foreach cell $chain {
+    set feed [$input getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${name}_routed_$count"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_routed_$count"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    incr count
+  }
+  $owner setDoNotTouch $locked
+}
+
+# A host tree's buffer or inverter is delayed by a weaker drive of its own kind. Its pins and nets
+# stay as they are, so the timer keeps every routed wire: a delay cell put between a leaf and its
+# registers was read 0.2 ns short of what the routed leaf then gave, on a net that had lost its
+# extraction. A cell that drives further cells is judged by the latest register behind it, so that
+# none passes the target, and a leaf by the mean of its registers.
+proc ::latest_arrival {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set latest $median
+  foreach arrival $arrivals {
+    if {abs($arrival - $median) <= 5.0} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+proc ::size_cell {cell pins target measure} {
+  set master [[$cell getMaster] getName]
+  if {![regexp {^(sg13g2_(?:inv|buf))_([0-9]+)$} $master -> kind drive]} {
+    return [list [$measure $pins] $master]
+  }
+  set best $master
+  set best_value [$measure $pins]
+  foreach strength {8 4 2 1} {
+    if {$strength >= $drive} {
+      continue
+    }
+    set other [[ord::get_db] findMaster ${kind}_$strength]
+    if {$other eq "NULL"} {
+      continue
+    }
+    $cell swapMaster $other
+    set value [$measure $pins]
+    if {$value < $target + 0.03 && $value > $best_value} {
+      set best ${kind}_$strength
+      set best_value $value
+    }
+  }
+  $cell swapMaster [[ord::get_db] findMaster $best]
+  return [list [$measure $pins] $best]
+}
+
+# The balance runs in a procedure of its own, because the ECO script that sources it keeps
+# variables of the same names.
+proc ::balance_routed_clocks {} {
+  set block [ord::get_db_block]
+  set_mode func
+
+  # CORE_CLK BRANCHES
+  # The trunk's taps, the clock gates and the partitions' pins. A partition's registers follow its
+  # pin by the insertion of its slow view and the excess that the flat check measures over the
+  # view.
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clock_tap_[a-z]+_[a-z]+_[0-9]+$} $name]} {
+      set pins [::tap_registers [[$inst findITerm X] getNet]]
+      if {[llength $pins]} {
+        lappend branches [list [$inst findITerm A] $name [::mean_arrival $pins]]
+      }
+    } elseif {$master eq $::env(CLOCK_GATE_CELL)} {
+      set pins [::tap_registers [[$inst findITerm GCLK] getNet]]
+      if {[llength $pins]} {
+        lappend branches [list [$inst findITerm CLK] [string map {. _} $name] [::mean_arrival $pins]]
+      }
+    } elseif {[[$inst getMaster] isBlock] && $master ne $::env(SRAM)} {
+      set pin [get_pins $name/core_clk]
+      set tap [$block findInst clock_tap_$name]
+      set insertion [::view_insertion $::env(PARTITION_VIEWS)/${master}_slow.lib [get_property $pin slew_max_rise]]
+      set insertion [expr {$insertion + $::env(ECO_PARTITION_EXCESS)}]
+    lappend branches [list [$tap findITerm A] [$tap getName] [expr {[get_property $pin arrival_max_rise] + $insertion}]]
+    }
+  }
+  set core_target 0.0
+  foreach branch $branches {
+    set core_target [expr {max($core_target, [lindex $branch 2])}]
+  }
+
+  # HOST_CLK LEAVES
+  # Every buffer or inverter of the host tree that drives registers directly.
+  set host_mux [$block findInst u_host_clock_mux.u_cell]
+  set host_pins [::tap_registers [[$host_mux findITerm X] getNet]]
+  set host_before [::mean_arrival $host_pins]
+  set pending [list [[$host_mux findITerm X] getNet]]
+  set leaves {}
+  set nodes {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} {
+        continue
+      }
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      set direct {}
+      foreach other [$output getITerms] {
+        if {[[$other getMTerm] getName] in {CLK GATE_N}} {
+          lappend direct "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+      }
+      if {[llength $direct]} {
+        lappend leaves [list $inst $direct [::mean_arrival $direct]]
+      } else {
+        lappend pending $output
+        lappend nodes $inst
+      }
+    }
+  }
+  # The arrivals that the timer gives here are the latest over both modes' scenes, so a host
+  # register reads its shift arrival, through the mux's test input. The tree below the mux is the
+  # same in both modes, so the leaves differ by the same amounts in each. The leaves are brought to
+  # the latest of them, but no later than the core_clk branches, so that in shift the host
+  # registers meet the rest.
+  set host_target 0.0
+  foreach leaf $leaves {
+    set host_target [expr {max($host_target, [lindex $leaf 2])}]
+  }
+  set host_target [expr {min($host_target, $core_target)}]
+
+  # SHIFT
+  # In shift each clock mux passes the core_clk tree into its own tree. A muxed tree whose registers
+  # would still come before the core_clk branches, after the host leaves' delays, is delayed at the
+  # mux's test input.
+  set_mode shift
+  set shift_branches {}
+  foreach mux [$block getInsts] {
+    if {![string match *_clock_mux.u_cell [$mux getName]]} {
+      continue
+    }
+    set mean [::mean_arrival [::tap_registers [[$mux findITerm X] getNet]]]
+    if {[$mux getName] eq "u_host_clock_mux.u_cell"} {
+      set mean [expr {$mean + $host_target - $host_before}]
+    }
+    lappend shift_branches [list [$mux findITerm A1] "[string map {. _} [$mux getName]]_test" $mean]
+  }
+  set_mode func
+
+  # DELAYS
+  set added 0
+  # The leaves go first, while the nets above them still hold their routed parasitics.
+  set resized 0
+  foreach node $nodes {
+    set output [$node findITerm [expr {[string match sg13g2_inv_* [[$node getMaster] getName]] ? "Y" : "X"}]]
+    set pins [::tap_registers [$output getNet]]
+    if {![llength $pins]} {
+      continue
+    }
+    set before [[$node getMaster] getName]
+    set latest [::latest_arrival $pins]
+    lassign [::size_cell $node $pins $host_target ::latest_arrival] after master
+    if {$master ne $before} {
+      incr resized
+      puts [format "Routed clock balance: %-44s latest %.3f -> %.3f ns (target %.3f), %s to %s" [$node getName] $latest \
+        $after $host_target $before $master]
+    }
+  }
+  foreach leaf $leaves {
+    lassign $leaf inst pins mean
+    set mean [::mean_arrival $pins]
+    set before [[$inst getMaster] getName]
+    lassign [::size_cell $inst $pins $host_target ::mean_arrival] after master
+    if {$master ne $before} {
+      incr resized
+      puts [format "Routed clock balance: %-44s %.3f -> %.3f ns (target %.3f), %s to %s" [$inst getName] $mean $after \
+        $host_target $before $master]
+    }
+  }
+  foreach group [list [list $branches $core_target] [list $shift_branches $core_target]] {
+    lassign $group members target
+    foreach member $members {
+      lassign $member input name mean
+      set chain [::delay_chain [expr {$target - $mean}]]
+      ::insert_chain $input $name $chain
+      incr added [llength $chain]
+      if {[llength $chain]} {
+        puts [format "Routed clock balance: %-44s %.3f ns, %.3f short of %.3f, %s" $name $mean [expr {$target - $mean}] $target $chain]
+      }
+    }
+  }
+  puts [format "Routed clock balance: core_clk target %.3f ns over %d branches, %d delay cells, host_clk target %.3f ns over %d leaves, %d resized" \
+    $core_target [llength $branches] $added $host_target [llength $leaves] $resized]
+}
+::balance_routed_clocks
