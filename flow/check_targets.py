@@ -553,6 +553,8 @@ def check_chip(check, design, masters, settings, make):
                 continue
             if not any(fnmatch.fnmatchcase(name, p.replace("[", "[[]")) for p in region["instances"]):
                 continue
+            if any(fnmatch.fnmatchcase(name, p.replace("[", "[[]")) for p in region.get("exclude", [])):
+                continue
             width, height = masters[master]["size"]
             total += width * height
             if places[region["name"]](x + width / 2.0, y + height / 2.0):

@@ -276,7 +276,8 @@ def plan_chip(level):
     regions = []
     for rule in level.settings["region"]:
         regions.append({"name": rule["name"], "box": [on_grid(v) for v in boxes[rule["name"]]],
-                        "instances": rule["instances"], "fence": rule.get("fence", False)})
+                        "instances": rule["instances"], "exclude": rule.get("exclude", []),
+                        "fence": rule.get("fence", False)})
 
     pads = plan_pads(level, die)
     return {
@@ -362,7 +363,7 @@ def write_tcl(plan, path):
     lines.append("set ::plan_regions {}")
     for region in plan.get("regions", []):
         lines.append("lappend ::plan_regions " + tcl_list(
-            [region["name"], region["box"], region["instances"], int(region["fence"])]))
+            [region["name"], region["box"], region["instances"], int(region["fence"]), region["exclude"]]))
     lines.append("set ::plan_open_rows {}")
     for box in plan.get("open_rows", []):
         lines.append("lappend ::plan_open_rows " + tcl_list(box))

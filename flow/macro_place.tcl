@@ -36,8 +36,18 @@ if {[llength $unplaced] > 0} {
 # FENCES
 # The bands' units are fenced into their bands, since their buses would draw them into the west
 # column. The columns stay open, so that the top's glue logic and repair buffers keep rows there.
+# Brackets in the patterns are bus indexes, not character sets.
+proc ::matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach region $::plan_regions {
-  lassign $region name box patterns fence
+  lassign $region name box patterns fence excluded
   if {!$fence} {
     continue
   }
@@ -50,12 +60,9 @@ foreach region $::plan_regions {
   set members 0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        $group addInst $inst
-        incr members
-        break
-      }
+    if {[::matches_any $inst_name $patterns] && ![::matches_any $inst_name $excluded]} {
+      $group addInst $inst
+      incr members
     }
   }
   puts "Fence [format %-12s $name] ($x0 $y0) ($x1 $y1): $members cells"
