@@ -164,7 +164,10 @@ The pinout fixes the data flow from west to east. The core has five regions.
   with the trigger's output register next to its pad.
 - The north band holds the FIFO SRAMs of ``u_demod0`` and ``u_demod1`` (R0,
   pins facing south), the SPI slave, the clock monitors and domain reset
-  control, and the core reset synchronizer. The register file sits in the west
+  control, and the core reset synchronizer. The host domain's reset
+  synchronizers and the host clock monitor's toggle register run on
+  ``host_clk``, so they are not fenced into the band with the rest of the reset
+  control. The register file sits in the west
   column, because it drives the register bus to the west pins of all four
   partitions and counts events of the router and the partitions. The south band holds the FIFO SRAMs of ``u_demod2`` and
   ``u_demod3`` (MX, pins facing north) and the test control, except the three
@@ -274,6 +277,22 @@ Clock tree
   a read path needs it. Insertion from the pad is at most 6.0 ns at partition
   flip-flops and 3.5 ns at the top's. The top tree reaches each partition's
   clock pin early by the partition's own insertion, planned at about 1.2 ns.
+
+Routed balance
+  The balance after the tree works on parasitics estimated from placement,
+  and the routed branches drift apart from it by up to 0.2 ns. The chip's ECO
+  therefore balances again on the routed extraction, before its repair. Every
+  ``core_clk`` branch (trunk tap, clock gate, partition pin and, for shift,
+  each clock mux's test input) is delayed at its input to the latest branch,
+  and every buffer and inverter of the ``host_clk`` tree is weakened, from the
+  mux down, until its registers come nearest the latest leaf without passing
+  it or the ``core_clk`` branches.
+  Skew is held with 5% OCV and no credit for common paths, so the plan aims
+  at 10% inside each limit: 0.45 ns on ``host_clk`` and 0.63 ns on
+  ``core_clk`` and ``scan_clk``. A partition's registers are taken at its pin
+  plus its slow view's insertion and 0.176 ns, the excess that the flat check
+  measures over the view, because the view is written from the partition's
+  extraction at unit capacitance while the slow corner scales it by 1.12.
 
 Insertion point
   We measure insertion from the core side of the clock's pad (its ``p2c``

@@ -12,7 +12,7 @@ parasitics, propagated clocks) and the global router's overflow. Runs 14 to 16 g
 slack after the tree or after the global route repair, with propagated clocks and estimated
 parasitics, and the detailed router's violation count. Runs 21 to 23 give the sign-off command's
 worst setup and hold over both modes and every corner, on its own extraction, and the detailed
-router's violation count. Runs 27 and 28 give the same, with the placed cell area and the routed
+router's violation count. Runs 27, 28 and 31 give the same, with the placed cell area and the routed
 utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat check's figures.
 
 .. list-table::
@@ -462,3 +462,15 @@ utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat chec
      - 13,631 / 16,039 partition, 26,249 / 30,692 top
      - 53.39% partition, 51.44% top
      - :doc:`rtl_freeze`
+   * - 31
+     - giresun_rx
+     - routed again with the clock branches balanced on the routed extraction in the ECO (sign-off slack, clocks, electrical)
+     - +0.611
+     - 0
+     - +0.097
+     - n/a
+     - 0
+     - 575,158 chip
+     - 26,249 / 30,643 top
+     - 51.73% top
+     - :doc:`chip_skew_closure`
