@@ -160,8 +160,16 @@ The pinout fixes the data flow from west to east. The core has five regions.
   placed R0. Samples enter their west edges and chunks leave their east edges.
 - The west column holds the ADC capture, the channelizer and the router, with
   the channelizer centred on the ADC pads.
-- The east column holds the FIFO write logic, the host output and the trigger,
-  with the trigger's output register next to its pad.
+- The east column holds the host path and the trigger, with the trigger's
+  output register next to its pad. The host path is the output stage, which
+  drives the host pads and takes ``host_pause``, and the write and read logic
+  of the four FIFOs, because each write side takes the chunks from a
+  partition's east edge and each read side feeds the output stage. A FIFO's
+  read registers stay with the rest of its logic rather than at its SRAM's
+  pins, because they are clocked by ``host_clk``, whose 20 ns cycle leaves
+  about 13 ns for the wire from the pins (the SRAM read rule under Timing
+  budgets is for the 7.5 ns ``core_clk`` reads). The floorplan target check
+  holds at least 80% of these units' cell area inside the column.
 - The north band holds the FIFO SRAMs of ``u_demod0`` and ``u_demod1`` (R0,
   pins facing south), the SPI slave, the clock monitors and domain reset
   control, and the core reset synchronizer. The host domain's reset
@@ -171,8 +179,8 @@ The pinout fixes the data flow from west to east. The core has five regions.
   column, because it drives the register bus to the west pins of all four
   partitions and counts events of the router and the partitions. The south band holds the FIFO SRAMs of ``u_demod2`` and
   ``u_demod3`` (MX, pins facing north) and the test control, except the three
-  clock muxes, which sit beside the pads of the clocks they pass. The SRAMs sit at
-  the east ends of the bands, next to the host output.
+  clock muxes, which sit beside the pads of the clocks they pass. The SRAMs sit
+  side by side from the east ends of the bands, next to the host output.
 - In each partition the samples RAM (west) and the state RAM (east) sit side by
   side along the north edge, R0, pins facing south into the logic, with a
   20 um halo.
@@ -239,7 +247,8 @@ SRAM read
   The clock-to-output is 5.25 to 5.57 ns. With the 1.05 derate that is up to
   5.85 ns, and with 0.25 ns uncertainty and about 0.1 ns setup, about 1.3 ns
   remains for the wire to the capture register, without any early SRAM clock.
-  Every SRAM read is therefore registered at the SRAM pins before any logic.
+  Every SRAM read on ``core_clk`` is therefore registered at the SRAM pins
+  before any logic.
 
 Top to partition
   Both ends are registered next to their pins, so each path is one
