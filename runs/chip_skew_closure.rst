@@ -145,8 +145,9 @@ East column
 The east column's share stays at 76% and open. In run 28 the host path's missing area is the
 write and read sides of FIFOs 1 and 2, which the placer draws west: FIFO 2 lies 76% in the west
 column (its level, base and read pointer registers near ``u_registers`` and the reset control at
-y = 2,300 um, its head word at y = 1,500 to 1,900 um), FIFO 1 22%. Their SRAMs sit at the west
-ends of the bands, next to the west column, and not mid-band.
+y = 2,300 um, its head word at y = 1,500 to 1,900 um), FIFO 1 22%. Their SRAMs are the western
+ones of their bands (x = 811 to 1,513 um), 210 um east of the west column and 683 um west of the
+east column.
 
 One build of run 31 tried the rule that each FIFO's read side (the ``host_clk`` registers that
 address the SRAM, take its read data and synchronize the write pointer) sits in the rows between
