@@ -239,6 +239,47 @@ way.
      - The plan gives the LEF's sides (702.83 x 136.97 um). The die is the core plus the 340 um clearance, rounded up to the die's 1 um grid.
      - floorplan target check and own check ``layout_targets`` (the core at least 340 um from every die edge, 340.2 to 340.4 um on a die of 2,597 x 3,841 um in run 28); not covered: the SRAM's sides are a correction of the plan's arithmetic that no test checks
 
+Review of the routed levels
+---------------------------
+
+The routed levels of the RTL freeze (run 28) were read for weaknesses that their checks pass.
+Each finding below gives the case, what was done and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The partition's cells sit in one central block with empty corners (``PLACE_DENSITY`` 0.60, with about 45% cell density in the free area), which lengthens the wires to the west pins and raises local power density.
+     - low
+     - None kept: a density of 0.46, near the free area's routed utilization, spread the cells over the whole core, but added 9.5% wire at global route and 12.1% routed and lost 21 ps of setup and 10 ps of hold at sign-off. IR drop fell from 1.2 to 0.5 mV, both far under the partition's 1.0% share. 0.60 stays.
+     - run 32 (``runs/partition_density.rst``), sign-off slack, clocks, electrical, routing, antenna, placement, power and ir on the trial
+   * - R-2
+     - The flat timing's worst slack is +0.043 ns, hold at the fast corner, at ``u_channelizer.branch_q[22]`` SCD.
+     - low
+     - None needed: the path is a scan link with no logic (Q of ``u_channelizer.line[657]`` to SCD). In ``func`` ``scan_en`` is held low and SCD is not selected, and in ``shift`` sign-off reads it at +0.119 ns. A hold margin of 0.1 ns in the ECO added 738 buffers for +0.017 ns and was not kept. After the chains were stitched again the worst flat slacks are +0.058 ns (a scan link of the same kind) and +0.053 ns (shift, the SPI read-return synchronizer's first stage), which sign-off reads at +0.109 and +0.112 ns.
+     - own check ``flat_timing`` (runs 28 and 31, ``runs/chip_skew_closure.rst``), sign-off slack
+   * - R-3
+     - The requirements ask for each reset alone in mid-traffic and an access in the first cycle after it ends; the runs applied the resets but did not check what the port took while held, or the first access after release.
+     - medium
+     - The four reset runs now check it: ``adc_reset`` counts the words taken around the reset (``SAMPLES``), ``host_reset_sweep`` resets under ``host_pause`` and checks that no byte moves and that FIFO 0 is served first, ``spi`` sends whole frames at the 100 ns minimum gap after cut ones, and ``rst_mid`` watches ``host_valid`` and ``trigger`` through the whole reset and checks ``SAMPLES`` and ``ADC_LOST`` after it. Not covered: the first ADC word after a reset is checked to within 16 words, since the interface gives no closer bound.
+     - bench runs ``adc_reset``, ``host_reset_sweep``, ``spi`` and ``rst_mid`` (run 30, ``runs/reset_tests.rst``)
+   * - R-4
+     - The chip's ``drc`` leaves out the kit's extra rules, as a release of its size does, while the partition runs them.
+     - low
+     - Stated in the README and the integration notes.
+     - sign-off drc at both levels
+   * - R-5
+     - The east column holds 76% of its units' cell area against our own 80%: the logic of FIFOs 1 and 2, whose SRAMs are the western ones of their bands, is placed partly in the west column.
+     - low
+     - The plan now gives the whole host path to the east column, FIFO read registers included, because their reads are on the 20 ns ``host_clk``, and the SRAM read rule is for ``core_clk`` reads. Fencing each FIFO's read side beside its SRAM pins met 94% but overflowed the 51 um column in global routing until it was widened to 85 um, and then left the top at 52.33% against 52%, so it was not kept. Open.
+     - floorplan target check (``region_east_column``, run 31, ``runs/chip_skew_closure.rst``)
+
 Mutants argued unreachable
 --------------------------
 
