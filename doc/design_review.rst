@@ -239,6 +239,40 @@ way.
      - The plan gives the LEF's sides (702.83 x 136.97 um). The die is the core plus the 340 um clearance, rounded up to the die's 1 um grid.
      - floorplan target check and own check ``layout_targets`` (the core at least 340 um from every die edge, 340.2 to 340.4 um on a die of 2,597 x 3,841 um in run 28); not covered: the SRAM's sides are a correction of the plan's arithmetic that no test checks
 
+The closure's changes to the floorplan (the host domain's reset synchronizers out of the north
+band's fence, the whole host path in the east column) and the routed clock balance in the ECO
+went to a fourth reviewer in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-18
+     - The aims of 0.63 ns and 0.45 ns read as limits on the plain spread leave out the OCV term, 0.10 times the latest insertion: at 2.65 ns a plain 0.63 ns gives 0.864 ns derated on ``core_clk``.
+     - high
+     - The aims are on the derated figure, which the own check reports and holds against the limits. The plan now says so and gives the plain spread it leaves (about 0.37 ns on ``core_clk`` at 2.8 ns). Run 31: derated 0.587 ns on ``core_clk``, 0.354 ns on ``host_clk``, 0.606 ns on ``scan_clk``.
+     - own check ``clock_skew`` (run 31, and the closure run)
+   * - CR-19
+     - A capacitance scale of 1.12 cannot add 0.176 ns to a 1.2 ns insertion, so the partition offset does not follow from its stated cause, and it is taken at the slow corner only.
+     - low
+     - The plan now gives the offset as measured by the flat check at the slow corner (1.294 against 1.118 ns, run 31), with the scale as a part of it. The fast corner's spreads are about half the slow ones and are not balanced separately.
+     - own check ``clock_skew`` at slow and fast (run 31, and the closure run)
+   * - CR-20
+     - The 0.7 ns limit on ``scan_clk`` is assumed: the shift clock drives the ``adc``, ``host`` and ``spi`` trees, which have 0.5 ns in ``func``.
+     - low
+     - None: in shift every tree runs from the ``core_clk`` pad, whose limit is 0.7 ns, as the plan's shift rule has said since CR-9. The sign-off command's clocks check passes in shift.
+     - own check ``clock_skew`` in shift; sign-off clocks
+   * - CR-21
+     - The unfenced host reset synchronizers and the host monitor's toggle have no placement target, and a placer may take them next to their loads in the north band, which would make the latest ``host_clk`` leaf.
+     - low
+     - None built: they were placed at the top of the west column, and ``host_clk`` spreads 0.072 ns plain and 0.354 ns derated (run 31). A region guide in the east column stays the fix if the spread returns.
+     - own check ``clock_skew`` (run 31, and the closure run)
+
 Review of the routed levels
 ---------------------------
 

@@ -296,12 +296,18 @@ Routed balance
   and every buffer and inverter of the ``host_clk`` tree is weakened, from the
   mux down, until its registers come nearest the latest leaf without passing
   it or the ``core_clk`` branches.
-  Skew is held with 5% OCV and no credit for common paths, so the plan aims
-  at 10% inside each limit: 0.45 ns on ``host_clk`` and 0.63 ns on
-  ``core_clk`` and ``scan_clk``. A partition's registers are taken at its pin
-  plus its slow view's insertion and 0.176 ns, the excess that the flat check
-  measures over the view, because the view is written from the partition's
-  extraction at unit capacitance while the slow corner scales it by 1.12.
+  Skew is held with 5% OCV and no credit for common paths, that is as
+  1.05 times the latest arrival less 0.95 times the earliest, which adds about
+  a tenth of the insertion to the plain spread. The aims are 10% inside each
+  limit on that derated figure: 0.45 ns on ``host_clk`` and 0.63 ns on
+  ``core_clk`` and ``scan_clk``. At the 2.8 ns insertion of the routed chip
+  that leaves about 0.37 ns of plain spread on ``core_clk``. A partition's
+  registers are taken at its pin plus its slow view's insertion and 0.176 ns,
+  the excess that the flat check measured over the view at the slow corner in
+  run 31 (1.294 against 1.118 ns). The slow corner scales the extraction's
+  capacitance by 1.12, from which the view is not written, and that explains
+  only part of the excess. The fast corner is not balanced separately, since
+  its spreads are about half the slow ones.
 
 Insertion point
   We measure insertion from the core side of the clock's pad (its ``p2c``
