@@ -34,7 +34,7 @@ proc ::insert_chain {input name chain} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${name}_routed_$count"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_routed_$count"]
+    set net [odb::dbNet_create $block "${name}_balanced_$count"]
     $net setSigType CLOCK
     [$inst findITerm A] connect $feed
     [$inst findITerm X] connect $net
@@ -232,3 +232,16 @@ proc ::balance_routed_clocks {} {
     $core_target [llength $branches] $added $host_target [llength $leaves] $resized]
 }
 ::balance_routed_clocks
+
+# NAME CLASHES
+# A Verilog module cannot hold a net and an instance of one name: the netlist that sign-off writes
+# then fails to read, and the net loses its parasitics.
+set clashes {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share their names with instances: [lrange $clashes 0 4]"
+}
