@@ -87,18 +87,42 @@ handoff: giresun_rx-fill demod-views handoff-spef
 
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command in full on the
-# partition and on the chip, then the project's own checks. Each part runs even when an earlier
-# one failed, and any failure fails the target.
+# partition and on the chip, then the project's own checks. The partition's run starts once its
+# layout and views are built, beside the chip's build, and the own checks start beside the chip's
+# run, since the chip's fill and the partition's extra rule decks each run on one core for most
+# of an hour. The chip's run waits for the partition's verdict, which its levels check reads.
+# Each part runs even when an earlier one failed, and any failure fails the target.
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_LOGS = $(REPO)/build/signoff_logs
 
 .PHONY: signoff signoff-build
 signoff-build: demod-final demod-views giresun_rx-fill
 
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) signoff-build || status=1; \
-	signoff run signoff/demod.toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/demod || status=1; \
+	$(MAKE) demod-final demod-views || status=1; \
+	( signoff run signoff/demod.toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/demod \
+	    > $(SIGNOFF_LOGS)/demod.log 2>&1 ) & demod_run=$$!; \
+	$(MAKE) giresun_rx-fill || status=1; \
+	( $(MAKE) own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 ) & own_checks=$$!; \
+	wait $$demod_run || status=1; \
+	cat $(SIGNOFF_LOGS)/demod.log; \
 	signoff run signoff/giresun_rx.toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/giresun_rx || status=1; \
-	$(MAKE) own-checks || status=1; \
+	wait $$own_checks || status=1; \
+	cat $(SIGNOFF_LOGS)/own_checks.log; \
 	exit $$status
 
+# LAYOUT PICTURES
+# The routed partition and the chip after its ECO, drawn from their final DEFs and scaled to
+# 720 pixels wide with a 256-colour palette for the README and the run records.
+PICTURE_WIDTH = 720
+doc_picture = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(BUILD)/$(1)_routed_full.png \
+  PICTURE_LEFS="$(TECH_LEF) $(3)" $(PICTURE_EXE) -threads $(THREADS) -exit -no_init $(FLOW)/picture.tcl \
+  > $(BUILD)/$(1)_routed_picture.log 2>&1 && \
+  convert $(BUILD)/$(1)_routed_full.png -resize $(PICTURE_WIDTH)x -colors 256 doc/images/$(1)_routed.png
+
+.PHONY: doc-pictures
+doc-pictures: demod-final $(CHIP_FINAL)
+	$(call doc_picture,demod,$(DEMOD_FINAL).def,$(DEMOD_LEFS))
+	$(call doc_picture,giresun_rx,$(GIRESUN_RX_FINAL).def,$(GIRESUN_RX_LEFS))
