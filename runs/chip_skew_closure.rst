@@ -216,3 +216,8 @@ Not run
 
 Fill, seal ring, DRC, LVS, the clock-stop and scan shift simulations and the rest of sign-off
 were not run on run 31. The partition was not rebuilt.
+
+The slack, clocks and electrical checks read the database and not the netlist that sign-off
+writes from it. The chip's first whole run since (run 34, :doc:`closure`) found that the routed
+balance had named each delay cell's output net after the cell, which made that netlist
+unreadable. The nets were renamed before run 36, whose figures equal run 31's.

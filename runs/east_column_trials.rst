@@ -74,18 +74,18 @@ build can be repeated.
      - 2.835 / 2.815
      - not routed
      - 2.761 / 2.663
-   * - Flat timing, worst slack (ns)
-     - +0.053 (hold, fast, shift)
+   * - Flat timing, worst hold (fast, shift) / worst setup (slow, func) (ns)
+     - +0.053 / +0.217
      - not routed
-     - +0.021 (hold, fast, shift)
+     - +0.021 / +0.029
    * - Own checks on the routed levels
      - pass
      - not run
      - pass
 
 The placement and global-route figures come from builds at 4 threads, the routed ones from a
-build at 6 threads, the release's count. The release layout's routed figures are run 31's, which
-the closure build repeated. The check's verdicts on the routed trial::
+build at 6 threads, the release's count. The release layout's routed figures are run 36's, the
+same as run 31's. The check's verdicts on the routed trial::
 
     giresun_rx: 100% of the east column's units (52238 um2) lie in it
     clock_skew: giresun_rx, corners slow fast, worst skew adc_clk 0.028, core_clk 0.175, host_clk 0.078, scan_clk 0.258, spi_clk 0.006, worst insertion top 2.761, partition 2.663 ns PASS
@@ -120,6 +120,7 @@ Open
 The east column item stays open at 76%. Attempt 3 is the next step once the share check
 attributes the units' unnamed cells by their nets, the fence is sized from its registers and
 the lane from the rest, and the trunk sits on the lane's centre line. It then needs a whole
-sign-off run, and its flat hold margin of +0.021 ns is to be read again. No sign-off command ran
+sign-off run, and its flat margins of +0.021 ns (hold) and +0.029 ns (setup, in the channelizer
+of the narrower west column) are to be read again. No sign-off command ran
 on either trial, and IR drop, DRC, LVS, equivalence and the partitions' views were not checked on
 them.

@@ -16,7 +16,10 @@ router's violation count. Runs 27, 28 and 31 give the same, with the placed cell
 utilization (run 27's is placed); runs 25 and 26 give the ECO's or the flat check's figures.
 Run 32 gives run 28's figures from a part of the sign-off command's checks, with the global
 router's final overflow. Run 33 gives the hand-off read test's worst setup and hold over both
-levels, both modes and the slow and fast corners, on the hand-off's own views.
+levels, both modes and the slow and fast corners, on the hand-off's own views. Runs 34, 36
+and 37 give the figures of the sign-off command's whole runs, with placed cells as it counts
+them. Run 35 gives the flat check's worst setup and hold and the global router's overflow after
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +528,51 @@ levels, both modes and the slow and fast corners, on the hand-off's own views.
      - n/a
      - n/a
      - :doc:`handoff_views`
+   * - 34
+     - both
+     - whole sign-off runs from a clean checkout of 2a855a6 (partition PASS; chip FAIL, a net named as its cell)
+     - +0.363 partition, +0.611 chip
+     - 0
+     - +0.072 partition, +0.097 chip
+     - n/a
+     - 0
+     - 358,371 partition, 575,158 chip
+     - 13,629 / 17,105 partition, 26,219 / n/a top
+     - 53.39% partition, 51.73% top
+     - :doc:`closure`
+   * - 35
+     - giresun_rx
+     - east column trials; attempt 3 (register fence) routed, with own checks, not kept
+     - +0.029 (flat)
+     - 0
+     - +0.021 (flat)
+     - 1,285
+     - 0 (router)
+     - 566,488
+     - n/a
+     - 51.27% top
+     - :doc:`east_column_trials`
+   * - 36
+     - both
+     - closure and release build: whole sign-off runs, own checks and hand-off from a clean checkout
+     - +0.363 partition, @CHIP_SETUP@ chip
+     - 0
+     - +0.072 partition, @CHIP_HOLD@ chip
+     - n/a
+     - 0
+     - 358,371 partition, @CHIP_AREA@ chip
+     - 13,629 / 17,105 partition, 26,219 / @CHIP_PLACED@ top
+     - 53.39% partition, 51.73% top
+     - :doc:`closure`
+   * - 37
+     - both
+     - the sign-off command's release bars on run 36's build
+     - as run 36
+     - 0
+     - as run 36
+     - n/a
+     - 0
+     - as run 36
+     - as run 36
+     - as run 36
+     - :doc:`release_1_0`

@@ -20,11 +20,11 @@ giresun_rx,core_area_um2,6.05674e+06
 giresun_rx,die_area_um2,9.97508e+06
 giresun_rx,excepted_endpoints,428
 giresun_rx,exceptions,8
-giresun_rx,hold_slack_ns,0.097024
+giresun_rx,hold_slack_ns,0.093297
 giresun_rx,max_delays_ns,27.5
 giresun_rx,period_ns,7.5
 giresun_rx,power_mw,120.364
-giresun_rx,setup_slack_ns,0.610719
+giresun_rx,setup_slack_ns,0.552392
 giresun_rx,synth_cells,26219
 giresun_rx,timed_endpoints,28702
 giresun_rx,wire_length_um,2.79592e+06
