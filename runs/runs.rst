@@ -531,13 +531,13 @@ repair.
    * - 34
      - both
      - whole sign-off runs from a clean checkout of 2a855a6 (partition PASS; chip FAIL, a net named as its cell)
-     - +0.363 partition, +0.611 chip
+     - +0.363 partition, +0.611 chip (15 clock nets unannotated)
      - 0
      - +0.072 partition, +0.097 chip
      - n/a
      - 0
      - 358,371 partition, 575,158 chip
-     - 13,629 / 17,105 partition, 26,219 / n/a top
+     - 13,629 / 17,105 partition, 26,219 / 33,531 top
      - 53.39% partition, 51.73% top
      - :doc:`closure`
    * - 35
@@ -555,13 +555,13 @@ repair.
    * - 36
      - both
      - closure and release build: whole sign-off runs, own checks and hand-off from a clean checkout
-     - +0.363 partition, @CHIP_SETUP@ chip
+     - +0.363 partition, +0.552 chip
      - 0
-     - +0.072 partition, @CHIP_HOLD@ chip
+     - +0.072 partition, +0.093 chip
      - n/a
      - 0
-     - 358,371 partition, @CHIP_AREA@ chip
-     - 13,629 / 17,105 partition, 26,219 / @CHIP_PLACED@ top
+     - 358,371 partition, 575,158 chip
+     - 13,629 / 17,105 partition, 26,219 / 33,531 top
      - 53.39% partition, 51.73% top
      - :doc:`closure`
    * - 37
