@@ -122,7 +122,7 @@ ended ``SIGNOFF OPEN demod (not signed off): 28 passed; open: mutants``. From th
     OPEN  mutants      1 of 2 items passed
     figures: ... power_mw=18.908 period_ns=7.5 setup_slack_ns=0.36343 hold_slack_ns=0.072248
 
-Its figures are in ``runs/signoff.csv``.
+Its figures were in ``runs/signoff.csv`` until the closure build (run 36) replaced them.
 
 Own checks
 ----------
