@@ -256,12 +256,12 @@ went to a fourth reviewer in the same way.
      - The aims of 0.63 ns and 0.45 ns read as limits on the plain spread leave out the OCV term, 0.10 times the latest insertion: at 2.65 ns a plain 0.63 ns gives 0.864 ns derated on ``core_clk``.
      - high
      - The aims are on the derated figure, which the own check reports and holds against the limits. The plan now says so and gives the plain spread it leaves (about 0.37 ns on ``core_clk`` at 2.8 ns). Run 31: derated 0.587 ns on ``core_clk``, 0.354 ns on ``host_clk``, 0.606 ns on ``scan_clk``.
-     - own check ``clock_skew`` (run 31, and the closure run)
+     - own check ``clock_skew`` (runs 31 and 36)
    * - CR-19
      - A capacitance scale of 1.12 cannot add 0.176 ns to a 1.2 ns insertion, so the partition offset does not follow from its stated cause, and it is taken at the slow corner only.
      - low
      - The plan now gives the offset as measured by the flat check at the slow corner (1.294 against 1.118 ns, run 31), with the scale as a part of it. The fast corner's spreads are about half the slow ones and are not balanced separately.
-     - own check ``clock_skew`` at slow and fast (run 31, and the closure run)
+     - own check ``clock_skew`` at slow and fast (runs 31 and 36)
    * - CR-20
      - The 0.7 ns limit on ``scan_clk`` is assumed: the shift clock drives the ``adc``, ``host`` and ``spi`` trees, which have 0.5 ns in ``func``.
      - low
@@ -271,7 +271,7 @@ went to a fourth reviewer in the same way.
      - The unfenced host reset synchronizers and the host monitor's toggle have no placement target, and a placer may take them next to their loads in the north band, which would make the latest ``host_clk`` leaf.
      - low
      - None built: they were placed at the top of the west column, and ``host_clk`` spreads 0.072 ns plain and 0.354 ns derated (run 31). A region guide in the east column stays the fix if the spread returns.
-     - own check ``clock_skew`` (run 31, and the closure run)
+     - own check ``clock_skew`` (runs 31 and 36)
 
 Review of the routed levels
 ---------------------------
