@@ -6,18 +6,13 @@ symbols. Both models follow the RTL's integer arithmetic, so a packet decoded
 with byte errors is predicted with the same errors.
 """
 
-import sys
 from dataclasses import dataclass
-from pathlib import Path
 
 import numpy as np
 
 from model import channelizer, chunks
 from model import demod_reference as ref
-
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tests" / "demod_front"))
-
-from back_end import BackEnd  # noqa: E402
+from model.back_end import BackEnd
 
 TAPS = 3                 # the chip's channelizer
 BINS = 16

@@ -1,3 +1,4 @@
+import ast
 import shutil
 import subprocess
 import sys
@@ -380,3 +381,45 @@ def test_cases_check_sees_a_changed_word(tmp_path):
     (copy / "rates" / "packets.txt").unlink()
     changed = cases.differences(ROOT / "tests" / "cases", copy)
     assert [str(name) for name in changed] == ["rates/packets.txt", "stop/adc.hex"]
+
+
+# MODEL INDEPENDENCE
+
+def model_files():
+    return sorted((ROOT / "model").rglob("*.py"))
+
+
+def test_model_leaves_sys_path_alone():
+    found = []
+    for path in model_files():
+        for node in ast.walk(ast.parse(path.read_text(), str(path))):
+            if (isinstance(node, ast.Attribute) and node.attr == "path"
+                    and isinstance(node.value, ast.Name) and node.value.id == "sys"):
+                found.append(f"{path.relative_to(ROOT)}:{node.lineno} uses sys.path")
+            if isinstance(node, ast.Import):
+                names = [alias.name for alias in node.names]
+            elif isinstance(node, ast.ImportFrom):
+                names = [node.module or ""]
+            else:
+                continue
+            if any(name.split(".")[0] == "tests" for name in names):
+                found.append(f"{path.relative_to(ROOT)}:{node.lineno} imports from tests")
+    assert not found, "\n".join(found)
+
+
+def test_model_loads_no_test_code():
+    # Import every model module in a fresh interpreter, so that modules the tests have
+    # loaded already cannot hide an import that resolves under tests/.
+    names = [".".join(path.relative_to(ROOT).with_suffix("").parts).removesuffix(".__init__")
+             for path in model_files()]
+    probe = ("import importlib, sys\n"
+             f"for name in {names!r}:\n"
+             "    importlib.import_module(name)\n"
+             "for module in list(sys.modules.values()):\n"
+             "    print(getattr(module, '__file__', None) or '')\n")
+    result = subprocess.run([sys.executable, "-c", probe], cwd=ROOT, capture_output=True,
+                            text=True, timeout=120)
+    assert result.returncode == 0, result.stderr
+    loaded = [line for line in result.stdout.splitlines()
+              if line and Path(line).resolve().is_relative_to(ROOT / "tests")]
+    assert not loaded, "model loads test code: " + ", ".join(loaded)

@@ -9,9 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import bins                              # noqa: E402
-from back_end import BackEnd             # noqa: E402
 from model import band, cases, channelizer  # noqa: E402
 from model import demod_reference as ref  # noqa: E402
+from model.back_end import BackEnd        # noqa: E402
 
 RATE_CODES = {1: 0, 2: 1, 5.5: 2, 11: 3}
 

@@ -9,8 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import bins                              # noqa: E402
-from back_end import BackEnd             # noqa: E402
 from model import demod_reference as ref  # noqa: E402
+from model.back_end import BackEnd        # noqa: E402
 
 CASES = [(1, False), (2, False), (2, True), (5.5, False), (5.5, True), (11, False), (11, True)]
 
