@@ -18,7 +18,7 @@ REGION_SHARE_PCT = 80.0          # of a unit's cell area inside its column or ba
 PARTITION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")    # placed beside their loads, not by the data flow
+TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")    # given to a unit by their loads, never by name
 
 TARGETS = {
     "demod": {
@@ -166,19 +166,19 @@ def read_make_settings(paths):
 PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
 
 
-def pending_keys():
-    if not PENDING.exists():
+def pending_keys(path=PENDING):
+    if not path.exists():
         return set()
-    return {line.split()[0] for line in PENDING.read_text().splitlines() if line.strip()}
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip()}
 
 
 class Checker:
-    def __init__(self, level):
+    def __init__(self, level, pending=PENDING):
         self.level = level
         self.failures = []
         self.open = []
         self.figures = []
-        self.pending = pending_keys()
+        self.pending = pending_keys(pending)
 
     def fail(self, text, key=None):
         if key is not None and key in self.pending:
@@ -542,28 +542,11 @@ def check_chip(check, design, masters, settings, make):
             if rule["orientation"] != want["orientation"]:
                 check.fail(f"the settings orient {rule['role']} {rule['orientation']}, the target is {want['orientation']}")
     # Each unit lies mostly in the column or band that the data flow gives it.
-    places = {"west_column": lambda x, y: x < stack[0],
-              "east_column": lambda x, y: x > stack[2],
-              "north_band": lambda x, y: y > stack[3],
-              "south_band": lambda x, y: y < stack[1]}
-    for region in settings.get("region", []):
-        inside = total = 0.0
-        for name, (master, x, y, _) in design["components"].items():
-            if not masters[master]["class"].startswith("CORE") or master in TIE_CELLS:
-                continue
-            if not any(fnmatch.fnmatchcase(name, p.replace("[", "[[]")) for p in region["instances"]):
-                continue
-            if any(fnmatch.fnmatchcase(name, p.replace("[", "[[]")) for p in region.get("exclude", [])):
-                continue
-            width, height = masters[master]["size"]
-            total += width * height
-            if places[region["name"]](x + width / 2.0, y + height / 2.0):
-                inside += width * height
-        share = 100.0 * inside / total if total else 0.0
-        check.figure(f"{share:.0f}% of the {region['name'].replace('_', ' ')}'s units ({total:.0f} um2) lie in it")
-        if total and share < REGION_SHARE_PCT:
-            check.fail(f"only {share:.0f}% of the cell area of the {region['name'].replace('_', ' ')}'s units lies "
-                       f"in it, under {REGION_SHARE_PCT:.0f}%", key=f"region_{region['name']}")
+    for result in region_shares(design, masters, settings.get("region", []), stack):
+        figure, failure = share_report(result)
+        check.figure(figure)
+        if failure:
+            check.fail(failure, key=f"region_{result[0]}")
 
     # The SRAMs of a band sit side by side at its east end, each within two halos of the next.
     for band, placed in bands.items():
@@ -579,6 +562,155 @@ def check_chip(check, design, masters, settings, make):
 
     routing(check, make, target)
     chains(check, design, masters, [tuple(p) for p in settings["scan"]["ports"]])
+
+
+# UNIT AREA
+CLOCK_PINS = ("CLK", "GATE", "GATE_N")
+
+
+def region_of(name, regions):
+    for region in regions:
+        if any(fnmatch.fnmatchcase(name, p.replace("[", "[[]")) for p in region["instances"]) and \
+                not any(fnmatch.fnmatchcase(name, p.replace("[", "[[]")) for p in region.get("exclude", [])):
+            return region["name"]
+    return None
+
+
+def unit_shares(design, masters, regions):
+    """Each standard cell's fraction in each region's units, and whether its name gave it.
+
+    Synthesis keeps only the names of registers, and repair and the clock tree name their own
+    buffers. A cell without a unit's name is therefore split between the regions by the named
+    cells, macros and partitions that its fan-out cone reaches through other unnamed cells, in
+    proportion to how many of them belong to each. Where that cone reaches only ports and pads the
+    fan-in cone is used instead, and a cell with no output (an antenna diode) takes the cone of its
+    net. Ties are given by their loads too, and a tie that holds only macro pins goes with the
+    macro."""
+    components = design["components"]
+
+    def pins_of(name):
+        return masters[components[name][0]]["pins"]
+
+    def kind_of(name):
+        return masters[components[name][0]]["class"]
+
+    # A tie that holds only macro pins goes with the macro, which no region counts.
+    macro_ties = set()
+    for net, ends in design["nets"].items():
+        ties = [inst for inst, _ in ends if inst in components and components[inst][0] in TIE_CELLS]
+        others = [inst for inst, _ in ends if inst in components and inst not in ties]
+        if ties and others and all(kind_of(inst).startswith("BLOCK") for inst in others):
+            macro_ties.update(ties)
+
+    # Connections, without pads
+    outputs, inputs = defaultdict(list), defaultdict(list)
+    drivers, loads = defaultdict(list), defaultdict(list)
+    for net, ends in design["nets"].items():
+        for inst, pin in ends:
+            if inst not in components or kind_of(inst).startswith("PAD") or inst in macro_ties:
+                continue
+            if pins_of(inst).get(pin) == "OUTPUT":
+                drivers[net].append(inst)
+                outputs[inst].append(net)
+            else:
+                loads[net].append(inst)
+                inputs[inst].append(net)
+
+    # Named cells, one bit each
+    connected = set(outputs) | set(inputs)
+    named = sorted(name for name in connected if not kind_of(name).startswith("CORE") or
+                   (components[name][0] not in TIE_CELLS and ("." in name or region_of(name, regions) or
+                                                            any(pin in pins_of(name) for pin in CLOCK_PINS))))
+    bit = {name: 1 << index for index, name in enumerate(named)}
+    region = {name: region_of(name, regions) for name in named}
+    masks = defaultdict(int)
+    for name in named:
+        masks[region[name]] |= bit[name]
+    unnamed = [name for name in connected if name not in bit]
+    attributed = set(unnamed)
+    for name in unnamed:
+        if not outputs[name]:
+            outputs[name] = inputs[name]
+
+    def cones(ahead, across):
+        reached, following, behind = {}, {}, defaultdict(list)
+        for name in unnamed:
+            ends = {end for net in ahead[name] for end in across[net] if end != name}
+            reached[name] = 0
+            for end in ends & bit.keys():
+                reached[name] |= bit[end]
+            following[name] = [end for end in ends if end in attributed]
+            for end in following[name]:
+                behind[end].append(name)
+        pending = list(unnamed)
+        while pending:
+            name = pending.pop()
+            merged = reached[name]
+            for end in following[name]:
+                merged |= reached[end]
+            if merged != reached[name]:
+                reached[name] = merged
+                pending.extend(behind[name])
+        return reached
+
+    fan_out = cones(outputs, loads)
+    fan_in = cones(inputs, drivers)
+    shares = {}
+    for name in named:
+        if kind_of(name).startswith("CORE"):
+            shares[name] = ({region[name]: 1.0} if region[name] else {}, True)
+    for name in unnamed:
+        reached = fan_out[name] or fan_in[name]
+        fractions = {}
+        for unit, mask in masks.items():
+            common = (reached & mask).bit_count()
+            if unit and common:
+                fractions[unit] = common / reached.bit_count()
+        shares[name] = (fractions, False)
+    return shares
+
+
+def region_shares(design, masters, regions, stack):
+    """For each region: the share of its units' cell area that lies in it, that area, the part of it
+    given by nets, and the share of the named cells alone."""
+    places = {"west_column": lambda x, y: x < stack[0],
+              "east_column": lambda x, y: x > stack[2],
+              "north_band": lambda x, y: y > stack[3],
+              "south_band": lambda x, y: y < stack[1]}
+    if regions and not design["nets"]:
+        raise ValueError("the DEF has no nets, so the cells without a unit's name can't be given to a unit")
+    shares = unit_shares(design, masters, regions)
+    results = []
+    for region in regions:
+        name = region["name"]
+        inside = total = named_inside = named_total = 0.0
+        for cell, (fractions, by_name) in shares.items():
+            if name not in fractions:
+                continue
+            master, x, y, _ = design["components"][cell]
+            width, height = masters[master]["size"]
+            area = width * height * fractions[name]
+            placed_inside = places[name](x + width / 2.0, y + height / 2.0)
+            total += area
+            inside += area if placed_inside else 0.0
+            if by_name:
+                named_total += area
+                named_inside += area if placed_inside else 0.0
+        results.append((name, 100.0 * inside / total if total else 0.0, total, total - named_total,
+                        100.0 * named_inside / named_total if named_total else 0.0))
+    return results
+
+
+def share_report(result):
+    """The figure of one region, and its failure if it misses the target."""
+    name, share, total, by_nets, named_share = result
+    label = name.replace("_", " ")
+    figure = (f"{share:.1f}% of the {label}'s units lie in it ({total:.0f} um2, {by_nets:.0f} um2 of it "
+              f"given by their nets), {named_share:.1f}% of their named cells")
+    failure = None
+    if total and share < REGION_SHARE_PCT:
+        failure = f"only {share:.1f}% of the cell area of the {label}'s units lies in it, under {REGION_SHARE_PCT:.0f}%"
+    return figure, failure
 
 
 def overlaps(a, b):
@@ -605,13 +737,14 @@ def main():
     parser.add_argument("--floorplan", required=True, type=Path, help="the level's floorplan settings")
     parser.add_argument("--config", required=True, type=Path, help="the level's flow settings")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--pending", type=Path, default=PENDING, help="the open items, whose misses are reported open")
     args = parser.parse_args()
 
     settings = tomllib.loads(args.floorplan.read_text())
     make = read_make_settings([args.config])
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
-    check = Checker(args.level)
+    check = Checker(args.level, args.pending)
     check.core = core_of(design, masters)
     if args.level == "demod":
         check_partition(check, design, masters, settings, make)

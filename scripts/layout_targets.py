@@ -2,12 +2,13 @@
 import argparse
 import sys
 import tomllib
+from pathlib import Path
 
 from check_common import REPO, CheckError, finish, guarded, need_files
 
 sys.path.insert(0, str(REPO / "flow"))
-from check_targets import CORE_RING_UM, IO_ROW_START_UM, PAD_DEPTH_UM, TARGETS, box_of, core_of, read_def, \
-    read_lef  # noqa: E402
+from check_targets import CORE_RING_UM, IO_ROW_START_UM, PAD_DEPTH_UM, PENDING, TARGETS, box_of, core_of, \
+    partition_stack, pending_keys, read_def, read_lef, region_shares, share_report  # noqa: E402
 
 NAME = "layout_targets"
 SUPPLY_PINS = {"vdd", "vss", "iovdd", "iovss"}
@@ -74,21 +75,25 @@ def ring_faults(design, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Utilization as the plan defines it, and the pad ring's clearance, "
-                                                 "on a level's routed layout.")
+    parser = argparse.ArgumentParser(description="Utilization as the plan defines it, the pad ring's clearance and "
+                                                 "the share of each region's units inside it, on a level's routed "
+                                                 "layout.")
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, pad and macro LEF")
-    parser.add_argument("--floorplan", help="the level's floorplan settings, for the partition master")
+    parser.add_argument("--floorplan", help="the level's floorplan settings, for the partitions and regions")
+    parser.add_argument("--pending", type=Path, default=PENDING, help="the open items, whose misses are reported open")
     options = parser.parse_args()
 
     masters = read_lef(need_files(options.lef))
     design = read_def(need_files([options.def_file])[0])
     failures = []
     figures = []
-    partition = None
+    opened = 0
+    settings = {}
     if options.floorplan:
-        partition = tomllib.loads(need_files([options.floorplan])[0].read_text()).get("partitions", {}).get("master")
+        settings = tomllib.loads(need_files([options.floorplan])[0].read_text())
+    partition = settings.get("partitions", {}).get("master")
     unknown = sorted({master for master, *_ in design["components"].values() if master not in masters})
     if unknown:
         raise CheckError("masters with no LEF: " + " ".join(unknown[:5]))
@@ -107,9 +112,29 @@ def main():
         failures += faults
         figures += ring
 
+    # REGIONS
+    # The routed level adds the clock tree, the hold repair, the ECO's cells and the antenna diodes
+    # to what the floorplan target check saw at placement.
+    if settings.get("region"):
+        partitions = TARGETS[options.level]["partitions"]
+        missing = [name for name in partitions if name not in design["components"]]
+        if missing:
+            raise CheckError("no partition " + " ".join(missing))
+        stack = partition_stack([(name, box_of(design, masters, name)) for name in partitions])
+        open_keys = pending_keys(options.pending)
+        for result in region_shares(design, masters, settings["region"], stack):
+            figure, failure = share_report(result)
+            figures.append(figure)
+            if failure and f"region_{result[0]}" in open_keys:
+                figures.append(f"open: {failure} [open item region_{result[0]}]")
+                opened += 1
+            elif failure:
+                failures.append(failure)
+
     for figure in figures:
         print(f"  {options.level}: {figure}")
-    return finish(NAME, failures, f"{options.level}, utilization {value:.2f}%")
+    summary = f"{options.level}, utilization {value:.2f}%" + (f", {opened} open" if opened else "")
+    return finish(NAME, failures, summary)
 
 
 if __name__ == "__main__":

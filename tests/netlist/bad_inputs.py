@@ -319,6 +319,26 @@ def utilization_over(options, folder):
             layout_command(options, folder, "good"))
 
 
+def column_command(options, folder, name, **settings):
+    path = folder / f"{name}.def"
+    path.write_text(make_def.column_def(**settings))
+    partition = folder / "partition.lef"
+    partition.write_text(make_def.partition_lef())
+    # The real open items would report the east column's miss as open.
+    pending = folder / "no_open_items"
+    pending.write_text("")
+    return [SCRIPTS / "layout_targets.py", "giresun_rx", "--def", path, "--lef", *options.lef, partition,
+            "--floorplan", REPO / "flow" / "giresun_rx" / "floorplan.toml", "--pending", pending]
+
+
+def east_logic_west(options, folder):
+    """The host path's registers stay in the east column and the logic that feeds them is placed in
+    the west column. A count of named cells alone reads 100% here."""
+    return (column_command(options, folder, "bad", logic_west=True),
+            r"only 63.\d% of the cell area of the east column's units lies in it, under 80%",
+            column_command(options, folder, "good"))
+
+
 def missing_netlist(options, folder):
     """A netlist that is not there."""
     return ([SCRIPTS / "trigger_stages.py", "--netlist", folder / "none.v"], r"could not run.*missing")
@@ -346,6 +366,7 @@ CASES = {
     "core_in_pad_ring": core_in_pad_ring,
     "pad_out_of_row": pad_out_of_row,
     "utilization_over": utilization_over,
+    "east_logic_west": east_logic_west,
     "missing_netlist": missing_netlist,
 }
 
