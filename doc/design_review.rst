@@ -311,15 +311,15 @@ taken into the release layout.
      - Stated in the README and the integration notes.
      - sign-off drc at both levels
    * - R-5
-     - The east column holds 76% of its units' cell area against our own 80%: the logic of FIFOs 1 and 2, whose SRAMs are the western ones of their bands, is placed partly in the west column.
+     - The east column holds 70.3% of its units' cell area against our own 80% (76% of their registers, as the check counted before R-6 was fixed): the logic of FIFOs 1 and 2, whose SRAMs are the western ones of their bands, is placed partly in the west column.
      - low
      - The plan now gives the whole host path to the east column, FIFO read registers included, because their reads are on the 20 ns ``host_clk``, and the SRAM read rule is for ``core_clk`` reads. Fencing each FIFO's read side beside its SRAM pins met 94% but overflowed the 51 um column in global routing until it was widened to 85 um, and then left the top at 52.33% against 52%, so it was not kept. Two more attempts followed (run 35): the east SRAM slots for FIFOs 1 and 2 met 85% at placement but drew FIFO 3 west, and a fence of the column's registers beside a lane of open rows met 100% and routed, but its review found the faults R-6 to R-8. Open.
      - floorplan target check (``region_east_column``, runs 31 and 35, ``runs/chip_skew_closure.rst``, ``runs/east_column_trials.rst``)
    * - R-6
      - The east column's share check counts only cells whose names match the units, and synthesis keeps only register names, so it measures the units' registers (858 cells, 52,271 um2 in run 31) and leaves out about 12,200 um2 of their unnamed logic. With the column's registers fenced it reads 100% on every legal placement, and with FIFO 2's compare logic beside the register file it would still read 100%.
      - medium
-     - None yet. The 76% of the release layout is a share of registers. The check is to attribute unnamed cells by their nets, as the floorplan's unit areas do, before the fence is taken.
-     - not covered (review of run 35's fence, ``runs/east_column_trials.rst``)
+     - The check now counts every cell of the units. A cell without a unit's name (logic, repair and clock buffers, hold cells, ties, antenna diodes) is split between the named cells, macros and partitions that its fan-out cone reaches, and a tie that holds only SRAM pins goes with the SRAM. On run 36's layout the share is 70.3% at placement and 71.4% routed, where the registers alone give 76.4%. The item stays open at the new figure.
+     - floorplan target check and own check ``layout_targets`` on run 36's layout, bad input ``east_logic_west`` (fails at 63%, where a count of named cells reads 100%)
    * - R-7
      - The trial's fence is sized for the east column's whole need, which includes the SRAM ties, the unnamed logic, the repair growth and half of the glue, none of which can enter it. At run 31's cells the fence is 32% full, the lane at least 57%, and the west column rises from 57.7% to about 62% with no check on a column's own fill. Half of the glue, which is the partitions' west-pin input registers, goes to the east column.
      - medium

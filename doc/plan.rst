@@ -169,7 +169,10 @@ The pinout fixes the data flow from west to east. The core has five regions.
   pins, because they are clocked by ``host_clk``, whose 20 ns cycle leaves
   about 13 ns for the wire from the pins (the SRAM read rule under Timing
   budgets is for the 7.5 ns ``core_clk`` reads). The floorplan target check
-  holds at least 80% of these units' cell area inside the column.
+  holds at least 80% of these units' cell area inside the column. It counts
+  every cell of the units: a cell that synthesis or repair left without a
+  unit's name is shared among the units whose registers its fan-out cone
+  reaches, and a tie that holds only SRAM pins goes with its SRAM.
 - The north band holds the FIFO SRAMs of ``u_demod0`` and ``u_demod1`` (R0,
   pins facing south), the SPI slave, the clock monitors and domain reset
   control, and the core reset synchronizer. The host domain's reset
