@@ -9,30 +9,41 @@ OWN_TOP_DB ?= $(GIRESUN_RX_FINAL).odb
 OWN_PARTITION_DB ?= $(DEMOD_FINAL).odb
 OWN_TOP_DEF ?= $(GIRESUN_RX_FINAL).def
 OWN_PARTITION_DEF ?= $(DEMOD_FINAL).def
-OWN_TOP_SPEF ?= $(ECO_RESULTS)/6_final.spef
-OWN_PARTITION_SPEF ?= $(demod_RESULTS)/6_final.spef
+OWN_CORNERS = slow fast
+OWN_TOP_SPEF ?= $(foreach corner,$(OWN_CORNERS),$(corner)=$(HANDOFF_SPEF)/giresun_rx_$(corner).spef)
+OWN_PARTITION_SPEF ?= $(foreach corner,$(OWN_CORNERS),$(corner)=$(HANDOFF_SPEF)/demod_$(corner).spef)
+KIT_IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+OWN_LIBERTY ?= slow=$(STDCELL_SLOW) slow=$(SRAM_SLOW) slow=$(KIT_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  fast=$(STDCELL_FAST) fast=$(SRAM_FAST) fast=$(KIT_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+OWN_KIT_CELLS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 OWN_TOP_CHAINS ?= $(giresun_rx_RESULTS)/scan_chains.txt
 OWN_PARTITION_CHAINS ?= $(demod_RESULTS)/scan_chains.txt
 OWN_SIMULATOR ?= $(TOOLS_DIR)/netlist_sim.sh {top} $(THREADS)
 OWN_TIMER ?= $(PNR_EXE)
 OWN_TIMEOUT ?= 3600
 
-OWN_CHECKS = flat_timing clock_skew reset_xcheck reset_xcheck_demod clock_stop scan_shift scan_shift_demod \
-  trigger_stages layout_targets layout_targets_demod
+OWN_CHECKS = flat_timing clock_skew kit_revision reset_xcheck reset_xcheck_demod clock_stop scan_shift \
+  scan_shift_demod trigger_stages layout_targets layout_targets_demod
 
-# Both extractions are of the flow's one RC corner, so every timing corner reads the same files.
+# Each timing corner reads the extraction of its own corner that the hand-off carries, and the
+# Liberty that sign-off reads: the flow's copy of the standard cells, and the kit's SRAM and pads.
 own_levels = --top-db $(OWN_TOP_DB) --partition-db $(OWN_PARTITION_DB) --top-netlist $(OWN_TOP_NETLIST) \
   --partition-netlist $(OWN_PARTITION_NETLIST) --top-spef $(OWN_TOP_SPEF) \
-  --partition-spef $(OWN_PARTITION_SPEF) --lef $(TECH_LEF) $(CELL_LEFS) $(IO_LEFS) --timer '$(OWN_TIMER)' \
-  --threads $(THREADS) --timeout $(OWN_TIMEOUT)
+  --partition-spef $(OWN_PARTITION_SPEF) --liberty $(OWN_LIBERTY) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(IO_LEFS) --timer '$(OWN_TIMER)' --threads $(THREADS) --timeout $(OWN_TIMEOUT)
 own_netlists = --netlist $(OWN_TOP_NETLIST) $(OWN_PARTITION_NETLIST)
 own_simulation = --simulator '$(OWN_SIMULATOR)' --timeout $(OWN_TIMEOUT)
 
-own_flat_timing = $(PYTHON) scripts/flat_timing.py $(own_levels) --corners slow fast --modes func shift \
+own_flat_timing = $(PYTHON) scripts/flat_timing.py $(own_levels) --corners $(OWN_CORNERS) --modes func shift \
   --work $(OWN_CHECKS_DIR)/flat_timing
-own_clock_skew = $(PYTHON) scripts/clock_skew.py $(own_levels) --corners slow fast --modes func shift \
+own_clock_skew = $(PYTHON) scripts/clock_skew.py $(own_levels) --corners $(OWN_CORNERS) --modes func shift \
   --skew core_clk=0.7 scan_clk=0.7 0.5 \
   --work $(OWN_CHECKS_DIR)/clock_skew
+# PDK_ROOT holds a later revision of the standard cells than the flow's copy. Both levels, alone
+# and flat, are timed at each revision, the partition's views being written again for the chip.
+own_kit_revision = $(PYTHON) scripts/kit_revision.py $(own_levels) --corners $(OWN_CORNERS) --modes func shift \
+  --revision $(OWN_KIT_CELLS) --view-db $(VIEW_DB) --view-spef $(VIEW_SPEF) --view-lef $(VIEWS)/demod.lef \
+  --work $(OWN_CHECKS_DIR)/kit_revision
 own_reset_xcheck = $(PYTHON) scripts/reset_xcheck.py $(own_netlists) $(own_simulation) \
   --work $(OWN_CHECKS_DIR)/reset_xcheck
 own_reset_xcheck_demod = $(PYTHON) scripts/reset_xcheck.py --top demod --netlist $(OWN_PARTITION_NETLIST) \
@@ -59,6 +70,9 @@ own-checks: giresun_rx-eco-signoff-db
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed" | tee $(OWN_CHECKS_DIR)/summary.txt; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)" | tee $(OWN_CHECKS_DIR)/summary.txt
 
+# The timing checks read the corners' extractions of the hand-off.
+own-check-flat_timing own-check-clock_skew own-check-kit_revision: handoff-spef
+
 # A check that does not end with its own verdict line has failed to run.
 own-check-%:
 	@echo "== $*"
@@ -70,11 +84,12 @@ own-check-%:
 # BAD INPUTS
 # Each check is given a bad input, derived from this build's netlists or from the fixtures, and
 # must fail on it.
-own-checks-bad: giresun_rx-signoff-db
+own-checks-bad: giresun_rx-signoff-db handoff-spef
 	rm -rf $(OWN_CHECKS_DIR)/bad_inputs
 	$(PYTHON) tests/netlist/bad_inputs.py --top-netlist $(OWN_TOP_NETLIST) --partition-netlist $(OWN_PARTITION_NETLIST) \
 	  --top-db $(OWN_TOP_DB) --partition-db $(OWN_PARTITION_DB) --top-spef $(OWN_TOP_SPEF) \
-	  --partition-spef $(OWN_PARTITION_SPEF) \
+	  --partition-spef $(OWN_PARTITION_SPEF) --liberty $(OWN_LIBERTY) --kit-cells $(OWN_KIT_CELLS) \
+	  --view-db $(VIEW_DB) --view-spef $(VIEW_SPEF) --view-lef $(VIEWS)/demod.lef \
 	  --simulator '$(OWN_SIMULATOR)' --timer '$(OWN_TIMER)' --lef $(TECH_LEF) $(CELL_LEFS) $(IO_LEFS) \
 	  --work $(OWN_CHECKS_DIR)/bad_inputs | tee $(OWN_CHECKS_DIR)/bad_inputs.txt
 

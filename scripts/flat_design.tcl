@@ -52,10 +52,17 @@ foreach line [split $annotation \n] {
     dict set counts partial $count
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $kind ne ""} {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    set net ""
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      # A port's net takes the port's name, and the open OpenROAD refuses a port in
+      # get_nets -of_objects.
       set pin [get_ports -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet $name]
+      }
     }
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
     if {$net ne "" && [dict exists $unrouted [get_full_name $net]] && $kind eq "unannotated"} {
       dict set unrouted_seen [get_full_name $net] 1
       dict incr counts unannotated -1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 from pathlib import Path
@@ -76,6 +77,90 @@ def read_result(lines):
         else:
             raise CheckError(f"unparsed report line '{line}'")
     return result
+
+
+def path_summary(file):
+    """The worst path of one check, from the timer's report of it: its ends, their clock arrivals
+    and its stages. A stage is a driver with the wire that it drives, up to the next cell's pin."""
+    # The timer may put a warning of its own ahead of the report.
+    text = need_files([file])[0].read_text()
+    try:
+        checks = json.loads(text[text.find("{"):]).get("checks") or []
+    except ValueError as error:
+        raise CheckError(f"{file} is not a path report: {error}")
+    if len(checks) != 1:
+        raise CheckError(f"{file} holds {len(checks)} paths, not one")
+    path = checks[0]
+    points = path.get("source_path") or []
+    if not points:
+        raise CheckError(f"{file} has no data path")
+    launch = path.get("source_clock_path") or []
+    capture = path.get("target_clock_path") or []
+    # The first stage counts from the launching clock pin, so it holds a register's clock to output
+    # or a port's external delay.
+    stages = []
+    start = launch[-1]["arrival"] if launch else points[0]["arrival"]
+    driver = points[0]
+    for point in points[1:]:
+        if "capacitance" in point:
+            driver = point
+        else:
+            stages.append((driver["pin"], driver.get("cell") if driver.get("instance") else "port",
+                           (point["arrival"] - start) * 1e9))
+            start = point["arrival"]
+    return {"slack": path["slack"] * 1e9, "start": path["startpoint"], "end": path["endpoint"],
+            "launch_clock": launch[-1]["arrival"] * 1e9 if launch else None,
+            "capture_clock": capture[-1]["arrival"] * 1e9 if capture else None,
+            "arrival": path["data_arrival_time"] * 1e9, "stages": stages}
+
+
+def worst_paths(result, work, name):
+    """The reported path of each check, which must be the one whose slack the check found. The
+    report gives four significant digits, so a slack of tens of nanoseconds agrees to 0.1%."""
+    paths = {}
+    for check in CHECKS:
+        entry = result["checks"].get(check)
+        if entry:
+            paths[check] = path_summary(work / f"{name}_{check}.json")
+            if abs(paths[check]["slack"] - entry[0]) > max(0.001, 0.001 * abs(entry[0])):
+                raise CheckError(f"{name} {check}: the path reported to {entry[1]} has {paths[check]['slack']:.4f} ns "
+                                 f"of slack, the check {entry[0]:.4f} ns")
+    return paths
+
+
+def path_line(check, summary):
+    """One line on a worst path: its ends, their clock arrivals and its costliest stage."""
+    def clock(value):
+        return "no clock" if value is None else f"clock {value:.3f}"
+    stages = summary["stages"]
+    # A port's first stage is mostly its external delay, which the costliest cell would hide behind.
+    external = stages[0][2] if stages and stages[0][1] == "port" else None
+    cells = stages[1:] if external is not None else stages
+    pin, cell, delay = max(cells, key=lambda stage: stage[2]) if cells else ("-", "-", 0.0)
+    return (f"{check} {summary['slack']:+.3f} ns from {summary['start']} ({clock(summary['launch_clock'])}"
+            + (f", input delay and wire {external:.3f}" if external is not None else "")
+            + f") to {summary['end']} ({clock(summary['capture_clock'])}), {len(stages)} stages, "
+            f"data {summary['arrival'] - (summary['launch_clock'] or 0.0):.3f}, costliest {pin} ({cell}) {delay:.3f}")
+
+
+def result_failures(label, result):
+    """Every negative slack, every check without a path and every reset pin that lacks a check,
+    except a reset synchronizer's own stages."""
+    failures = []
+    for check in CHECKS:
+        entry = result["checks"].get(check)
+        if entry is None:
+            failures.append(f"{label}: no {check} check was timed")
+        elif entry[0] < 0:
+            failures.append(f"{label}: {check} slack {entry[0]:.3f} ns at {entry[1]}")
+    for sources, pins, untimed_recovery, untimed_removal, recovery, removal in result["resets"]:
+        for check, slack in (("recovery", recovery), ("removal", removal)):
+            if slack is not None and slack < 0:
+                failures.append(f"{label}: {check} slack {slack:.3f} ns on reset {sources}")
+    for check, pin, kind in result["untimed"]:
+        if kind != "synchronizer":
+            failures.append(f"{label}: no {check} check at {pin}")
+    return failures
 
 
 def add_design_arguments(parser, modes):
@@ -170,9 +255,39 @@ def annotation_faults(lines, log, without_wires):
     return faults, counts
 
 
-def design_runs(options, script, work):
+def corner_liberty(options, corner):
+    if not options.liberty:
+        return kit_liberty(corner)
+    liberty = [item.split("=", 1)[1] for item in options.liberty if item.startswith(corner + "=")]
+    if not liberty:
+        raise CheckError(f"no Liberty for the {corner} corner in {' '.join(options.liberty)}")
+    return liberty
+
+
+def timer_session(options, script, work, name, design, without_wires):
+    """One session of the timer on one corner and mode of a design given by FLAT_ variables: the
+    report's lines without the annotation's, the seconds it took and the drivers left unannotated."""
+    result_file = work / f"{name}.txt"
+    result_file.unlink(missing_ok=True)
+    for old in work.glob(f"{name}_*.json"):
+        old.unlink()
+    os.environ.update({key: " ".join(str(item) for item in value) if isinstance(value, list) else str(value)
+                       for key, value in design.items()})
+    os.environ["FLAT_RESULT"] = str(result_file)
+    log = work / f"{name}.log"
+    seconds = run(timer_command(options.timer, options.threads) + [script], log, options.timeout, cwd=work)
+    lines = need_files([result_file])[0].read_text().splitlines()
+    if lines[-1:] != ["done"]:
+        raise CheckError(f"the timer stopped before the end of its report ({result_file})")
+    faults, counts = annotation_faults(lines, log, without_wires)
+    if faults:
+        raise CheckError(f"{name.replace('_', ' ')}: parasitics not read whole: " + "; ".join(faults))
+    return [line for line in lines[:-1] if not line.startswith("annotation")], seconds, counts[0]
+
+
+def design_runs(options, script, work, netlists=None):
     """Load the flat design once for each corner and mode and run a script on it."""
-    netlists, unrouted = level_netlists(options, work)
+    netlists, unrouted = netlists or level_netlists(options, work)
     scales = dict(item.split("=", 1) for item in options.capacitance_scale or flow_capacitance_scale())
     instances = partition_instances(netlists[0], options.partition)
     if len(instances) != options.instances:
@@ -180,10 +295,7 @@ def design_runs(options, script, work):
                          f"expected {options.instances}")
     sdc = dict(item.split("=", 1) for item in options.sdc or [])
     for corner in options.corners:
-        if options.liberty:
-            liberty = [item.split("=", 1)[1] for item in options.liberty if item.startswith(corner + "=")]
-        else:
-            liberty = kit_liberty(corner)
+        liberty = corner_liberty(options, corner)
         # An extraction that serves every corner is taken at the corner's capacitance, as sign-off
         # takes its own. A net without wires keeps no parasitics, so its pins' own capacitance
         # stands, because the router's extraction gives each pad net far more than its metal holds.
@@ -200,30 +312,20 @@ def design_runs(options, script, work):
             without_wires += [path + net for path in paths for net in sorted(unrouted_nets)]
         for mode in options.modes:
             constraints = sdc.get(mode, REPO / "constraints" / f"{options.top}_{mode}.sdc")
-            result_file = work / f"{corner}_{mode}.txt"
-            result_file.unlink(missing_ok=True)
-            os.environ.update({
-                "FLAT_LEF": " ".join(str(path) for path in need_files(options.lef)),
-                "FLAT_LIBERTY": " ".join(str(path) for path in need_files(liberty)),
-                "FLAT_NETLISTS": " ".join(str(path) for path in netlists),
+            design = {
+                "FLAT_LEF": need_files(options.lef),
+                "FLAT_LIBERTY": need_files(liberty),
+                "FLAT_NETLISTS": netlists,
                 "FLAT_TOP": options.top,
-                "FLAT_TOP_SPEF": str(extractions["top"]),
-                "FLAT_PARTITION_SPEF": str(extractions["partition"]),
-                "FLAT_UNROUTED": " ".join(without_wires),
-                "FLAT_INSTANCES": " ".join(instances),
-                "FLAT_SDC": str(need_files([constraints])[0]),
-                "FLAT_RESULT": str(result_file),
-            })
-            log = work / f"{corner}_{mode}.log"
-            seconds = run(timer_command(options.timer, options.threads) + [script], log, options.timeout, cwd=work)
-            lines = need_files([result_file])[0].read_text().splitlines()
-            if lines[-1:] != ["done"]:
-                raise CheckError(f"the timer stopped before the end of its report ({result_file})")
-            faults, counts = annotation_faults(lines, log, without_wires)
-            if faults:
-                raise CheckError(f"{corner} {mode}: parasitics not read whole: " + "; ".join(faults))
-            lines = [line for line in lines[:-1] if not line.startswith("annotation")]
-            yield corner, mode, instances, lines, seconds, counts[0], without_wires
+                "FLAT_TOP_SPEF": extractions["top"],
+                "FLAT_PARTITION_SPEF": extractions["partition"],
+                "FLAT_UNROUTED": without_wires,
+                "FLAT_INSTANCES": instances,
+                "FLAT_SDC": need_files([constraints])[0],
+            }
+            lines, seconds, unannotated = timer_session(options, script, work, f"{corner}_{mode}", design,
+                                                        without_wires)
+            yield corner, mode, instances, lines, seconds, unannotated, without_wires
 
 
 def main():
@@ -241,20 +343,8 @@ def main():
         result["unannotated"] = unannotated
         rows.append((corner, mode, result, seconds))
         without_wires[corner] = unrouted
-        for check in CHECKS:
-            entry = result["checks"].get(check)
-            if entry is None:
-                failures.append(f"{corner} {mode}: no {check} check was timed")
-            elif entry[0] < 0:
-                failures.append(f"{corner} {mode}: {check} slack {entry[0]:.3f} ns at {entry[1]}")
-        for sources, pins, untimed_recovery, untimed_removal, recovery, removal in result["resets"]:
-            for check, slack in (("recovery", recovery), ("removal", removal)):
-                if slack is not None and slack < 0:
-                    failures.append(f"{corner} {mode}: {check} slack {slack:.3f} ns on reset {sources}")
-        # Only a reset synchronizer's own stages may go without a removal check.
-        for check, pin, kind in result["untimed"]:
-            if kind != "synchronizer":
-                failures.append(f"{corner} {mode}: no {check} check at {pin}")
+        result["paths"] = worst_paths(result, work, f"{corner}_{mode}")
+        failures += result_failures(f"{corner} {mode}", result)
 
     # REPORT
     print(f"{'corner':<7}{'mode':<7}" + "".join(f"{check:>10}" for check in CHECKS) + f"{'setup TNS':>14}{'unloaded':>9}{'time':>7}")
@@ -273,6 +363,9 @@ def main():
         if stages:
             print(f"  {corner} {mode} removal left out at {len(stages)} reset synchronizer stages: "
                   + " ".join(stages))
+    for corner, mode, result, _ in rows:
+        for check, summary in result["paths"].items():
+            print(f"  {corner} {mode} worst {path_line(check, summary)}")
     for corner, nets in without_wires.items():
         if nets:
             print(f"  {corner}: {len(nets)} nets without wires timed on their pins alone: {' '.join(nets)}")

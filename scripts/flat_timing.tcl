@@ -21,6 +21,12 @@ foreach {delay data_check async_check} {max setup recovery min hold removal} {
       puts $out "check $check none"
     } else {
       puts $out "check $check [format %.4f [lindex $entry 0]] [lindex $entry 1]"
+      set target [get_pins -quiet [lindex $entry 1]]
+      if {$target eq ""} {
+        set target [get_ports [lindex $entry 1]]
+      }
+      report_checks -path_delay $delay -to $target -format json -digits 4 \
+        > [file rootname $::env(FLAT_RESULT)]_$check.json
     }
   }
 }

@@ -239,8 +239,8 @@ def halves_apart(options, folder):
     """The routed levels timed by the open OpenROAD, which keeps the two halves of each net that
     crosses a partition pin apart."""
     return ([SCRIPTS / "flat_timing.py", "--top-netlist", options.top_netlist,
-             "--partition-netlist", options.partition_netlist, "--top-spef", options.top_spef,
-             "--partition-spef", options.partition_spef, "--corners", "slow", "--modes", "func",
+             "--partition-netlist", options.partition_netlist, "--top-spef", *options.top_spef,
+             "--partition-spef", *options.partition_spef, "--corners", "slow", "--modes", "func",
              "--lef", *options.lef, "--timer", "openroad", "--work", folder / "run"],
             r"parasitics not read whole: \d+ drivers without parasitics have loads, [1-9]\d* are partly annotated")
 
@@ -251,8 +251,8 @@ def netlist_not_of_database(options, folder):
     bad = folder / "demod.v"
     bad.write_text(add_before_end(text, "demod", ["sg13g2_buf_1 extra_buffer (.A(1'b0), .X());"]))
     return ([SCRIPTS / "flat_timing.py", "--top-db", options.top_db, "--partition-db", options.partition_db,
-             "--top-netlist", options.top_netlist, "--partition-netlist", bad, "--top-spef", options.top_spef,
-             "--partition-spef", options.partition_spef, "--corners", "slow", "--modes", "func",
+             "--top-netlist", options.top_netlist, "--partition-netlist", bad, "--top-spef", *options.top_spef,
+             "--partition-spef", *options.partition_spef, "--corners", "slow", "--modes", "func",
              "--lef", *options.lef, *(["--timer", options.timer] if options.timer else []), "--work", folder / "run"],
             r"the partition's database lacks 1 instances of \S+demod.v, such as extra_buffer")
 
@@ -274,7 +274,7 @@ def slow_corner_wire(options, folder):
 def routed_command(options, folder, sdc):
     return [SCRIPTS / "flat_timing.py", "--top-db", options.top_db, "--partition-db", options.partition_db,
             "--top-netlist", options.top_netlist, "--partition-netlist", options.partition_netlist,
-            "--top-spef", options.top_spef, "--partition-spef", options.partition_spef, "--corners", "slow",
+            "--top-spef", *options.top_spef, "--partition-spef", *options.partition_spef, "--corners", "slow",
             "--modes", "shift", "--sdc", f"shift={sdc}", "--lef", *options.lef,
             *(["--timer", options.timer] if options.timer else []), "--work", folder / "run"]
 
@@ -290,6 +290,38 @@ def heavy_board_load(options, folder):
     bad.write_text(text.replace("set_load 10.0 [all_outputs]", "set_load 40.0 [all_outputs]"))
     return (routed_command(options, folder, bad), r"slow shift: setup slack -\d+\.\d+ ns at spi_miso",
             routed_command(options, folder / "baseline", shift))
+
+
+def kit_command(options, folder, cells):
+    return [SCRIPTS / "kit_revision.py", "--top-db", options.top_db, "--partition-db", options.partition_db,
+            "--top-netlist", options.top_netlist, "--partition-netlist", options.partition_netlist,
+            "--top-spef", *options.top_spef, "--partition-spef", *options.partition_spef, "--levels", "flat",
+            "--corners", "slow", "--modes", "func", "--liberty", *options.liberty, "--revision", cells,
+            "--view-db", options.view_db, "--view-spef", options.view_spef, "--view-lef", options.view_lef,
+            "--lef", *options.lef, *(["--timer", options.timer] if options.timer else []), "--work", folder / "run"]
+
+
+def slower_revision(options, folder):
+    """The kit's revision with every cell delay of the slow corner 15% longer."""
+    if not (options.liberty and options.kit_cells):
+        raise RuntimeError("give --liberty and --kit-cells for the kit revision case")
+    name = "sg13g2_stdcell_slow_1p08V_125C.lib"
+    text = (Path(options.kit_cells) / name).read_text()
+    text = re.sub(r'(\$Revision:\s*)(\S+)', r'\1\2-slower', text, count=1)
+
+    def slower(table):
+        values = re.sub(r"\d+\.\d+(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) * 1.15:.6g}",
+                        table.group(2))
+        return table.group(1) + values + ");"
+    text, count = re.subn(r"(cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^{}]*?values\s*\()(.*?)\);", slower, text,
+                          flags=re.S)
+    if count < 100:
+        raise RuntimeError(f"only {count} delay tables in {name}")
+    cells = folder / "cells"
+    cells.mkdir(exist_ok=True)
+    (cells / name).write_text(text)
+    return (kit_command(options, folder, cells), r"\S+-slower flat slow func: setup slack -\d",
+            kit_command(options, folder / "baseline", options.kit_cells))
 
 
 def layout_command(options, folder, name, **settings):
@@ -363,6 +395,7 @@ CASES = {
     "reset_unchecked": reset_unchecked,
     "slow_corner_wire": slow_corner_wire,
     "heavy_board_load": heavy_board_load,
+    "slower_revision": slower_revision,
     "core_in_pad_ring": core_in_pad_ring,
     "pad_out_of_row": pad_out_of_row,
     "utilization_over": utilization_over,
@@ -379,8 +412,13 @@ def main():
     parser.add_argument("--timer")
     parser.add_argument("--top-db", help="the top's final database, for the routed timing cases")
     parser.add_argument("--partition-db", help="the partition's final database")
-    parser.add_argument("--top-spef", help="the top's extraction, for the routed timing cases")
-    parser.add_argument("--partition-spef", help="the partition's extraction")
+    parser.add_argument("--top-spef", nargs="+", help="the top's extraction, or CORNER=FILE for each corner")
+    parser.add_argument("--partition-spef", nargs="+", help="the partition's extraction, or CORNER=FILE")
+    parser.add_argument("--liberty", nargs="+", help="CORNER=FILE, the Liberty that sign-off reads")
+    parser.add_argument("--kit-cells", help="folder of the kit's standard-cell Liberty")
+    parser.add_argument("--view-db", help="the partition's database that its views are written from")
+    parser.add_argument("--view-spef", help="the partition's extraction that its views are written from")
+    parser.add_argument("--view-lef", help="the partition's abstract")
     parser.add_argument("--lef", nargs="+", default=[str(path) for path in kit_lefs()])
     parser.add_argument("--work", default=str(REPO / "build" / "netlist_checks" / "bad_inputs"))
     parser.add_argument("cases", nargs="*", default=list(CASES))
