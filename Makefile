@@ -249,7 +249,13 @@ ci-flow:
 	fi; \
 	exit $$status
 
-targets: demod-targets giresun_rx-targets
+targets: demod-targets giresun_rx-targets cells-placed
+
+# The placed cell count over all levels, the partition counted once for each instance.
+.PHONY: cells-placed
+cells-placed: demod-report giresun_rx-report
+	$(PYTHON) scripts/cells_placed.py --partition-report $(demod_DIR)/report/summary.txt \
+	  --top-report $(giresun_rx_DIR)/report/summary.txt
 
 # EARLY SIGN-OFF
 # Constraints of each placed level in every mode and corner, each in a folder of its own,

@@ -23,7 +23,7 @@ OWN_TIMER ?= $(PNR_EXE)
 OWN_TIMEOUT ?= 3600
 
 OWN_CHECKS = flat_timing clock_skew kit_revision reset_xcheck reset_xcheck_demod clock_stop scan_shift \
-  scan_shift_demod trigger_stages layout_targets layout_targets_demod
+  scan_shift_demod trigger_stages layout_targets layout_targets_demod cells_placed
 
 # Each timing corner reads the extraction of its own corner that the hand-off carries, and the
 # Liberty that sign-off reads: the flow's copy of the standard cells, and the kit's SRAM and pads.
@@ -57,6 +57,9 @@ own_scan_shift_demod = $(PYTHON) scripts/scan_shift.py --netlist $(OWN_PARTITION
 own_trigger_stages = $(PYTHON) scripts/trigger_stages.py $(own_netlists)
 own_layout_targets = $(PYTHON) scripts/layout_targets.py giresun_rx --def $(OWN_TOP_DEF) \
   --floorplan $(FLOW)/giresun_rx/floorplan.toml --lef $(TECH_LEF) $(GIRESUN_RX_LEFS)
+own_cells_placed = $(PYTHON) scripts/cells_placed.py --partition-report $(demod_DIR)/report/summary.txt \
+  --top-report $(giresun_rx_DIR)/report/summary.txt --partition-def $(OWN_PARTITION_DEF) --top-def $(OWN_TOP_DEF) \
+  --lef $(TECH_LEF) $(GIRESUN_RX_LEFS)
 own_layout_targets_demod = $(PYTHON) scripts/layout_targets.py demod --def $(OWN_PARTITION_DEF) \
   --lef $(TECH_LEF) $(DEMOD_LEFS)
 
@@ -72,6 +75,8 @@ own-checks: giresun_rx-eco-signoff-db
 
 # The timing checks read the corners' extractions of the hand-off.
 own-check-flat_timing own-check-clock_skew own-check-kit_revision: handoff-spef
+
+own-check-cells_placed: demod-report giresun_rx-report
 
 # A check that does not end with its own verdict line has failed to run.
 own-check-%:
