@@ -24,6 +24,11 @@ if {![info exists ::scan_paths_free] || !$::scan_paths_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The timer builds its clock network without regard to case analysis, so core_clk would also
+# reach every register behind the three clock muxes. Their core_clk inputs are disabled too.
+# test_mode already holds each mux on its own clock, so every path keeps its clocks.
+set_disable_timing -from A1 -to X [get_cells {u_adc_clock_mux.u_cell u_host_clock_mux.u_cell u_spi_clock_mux.u_cell}]
+
 # DRIVERS AND LOADS
 # Every output drives the board's 10 pF.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n adc_data* host_pause spi_cs_n spi_mosi test_mode scan_en scan_in*}]

@@ -19,7 +19,7 @@ giresun_rx,cell_area_um2,575158
 giresun_rx,core_area_um2,6.05674e+06
 giresun_rx,die_area_um2,9.97508e+06
 giresun_rx,excepted_endpoints,428
-giresun_rx,exceptions,8
+giresun_rx,exceptions,9
 giresun_rx,hold_slack_ns,0.093297
 giresun_rx,max_delays_ns,27.5
 giresun_rx,period_ns,7.5
