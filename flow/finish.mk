@@ -48,6 +48,68 @@ handoff-spef: demod-signoff-db $(CHIP_FINAL)
 	mkdir -p $(HANDOFF_SPEF)
 	$(foreach level,demod giresun_rx,$(foreach corner,$(HANDOFF_CORNERS),$(call corner_spef,$(level),$(corner))))
 
+# HAND-OFF NETLISTS
+# Each level's netlist, plain and with its supplies, is written from the final DEF and the LEFs
+# that the database of its hand-off SPEF is built from, so the instance names agree. Unlike the
+# stock final netlist, these keep the antenna diodes and the signal bond pads.
+HANDOFF_NETLIST = $(BUILD)/handoff_netlist
+NETLIST_DEF_demod = $(DEMOD_FINAL).def
+NETLIST_DEF_giresun_rx = $(GIRESUN_RX_FINAL).def
+NETLIST_LEFS_demod = $(TECH_LEF) $(DEMOD_LEFS)
+NETLIST_LEFS_giresun_rx = $(TECH_LEF) $(GIRESUN_RX_LEFS)
+
+# $(1) level
+define level_netlist
+	$(STAMP) --key $(BUILD)/$(1)/stamps/handoff_netlist.json --input $(NETLIST_DEF_$(1)) \
+	  $(foreach f,$(NETLIST_LEFS_$(1)),--input $(f)) --input $(FLOW)/handoff_netlist.tcl \
+	  --output $(HANDOFF_NETLIST)/$(1).v --output $(HANDOFF_NETLIST)/$(1)_pg.v -- bash -c '\
+	  env NETLIST_LEFS="$(NETLIST_LEFS_$(1))" NETLIST_DEF=$(NETLIST_DEF_$(1)) NETLIST_OUT=$(HANDOFF_NETLIST)/$(1).v \
+	    NETLIST_PG_OUT=$(HANDOFF_NETLIST)/$(1)_pg.v \
+	    $(PNR_EXE) -threads $(THREADS) -exit -no_init $(FLOW)/handoff_netlist.tcl > $(HANDOFF_NETLIST)/$(1).log 2>&1 \
+	  || { tail -5 $(HANDOFF_NETLIST)/$(1).log; exit 1; }'
+	grep "^netlist: $(1)," $(HANDOFF_NETLIST)/$(1).log
+
+endef
+
+.PHONY: handoff-netlist
+handoff-netlist: demod-signoff-db $(CHIP_FINAL)
+	mkdir -p $(HANDOFF_NETLIST)
+	$(foreach level,demod giresun_rx,$(call level_netlist,$(level)))
+
+# HAND-OFF CONSTRAINTS
+# The partition's port budgets count from the mean clock arrival that the sign-off command's
+# helper finds in the layout. The hand-off's copies carry that arrival as figures, so that they
+# read without the helper, and each level, mode and corner gets its own copy, written from the
+# final database with the corner's hand-off parasitics. Sign-off's slack of every mode and corner
+# goes with them, for the read test to compare with.
+HANDOFF_SDC = $(BUILD)/handoff_sdc
+SDC_LIBS_demod = VIEW_LIBS
+SDC_LIBS_giresun_rx = ECO_LIBS
+SDC_MODES_demod = $(DEMOD_MODES)
+SDC_MODES_giresun_rx = $(GIRESUN_RX_MODES)
+SIGNOFF_REPORTS = $(REPO)/build/signoff/demod/report.json $(REPO)/build/signoff/giresun_rx/report.json
+sdc_stem = $(basename $(notdir $(1)))_$(2)
+
+# $(1) level, $(2) constraints, $(3) corner
+define corner_sdc
+	$(STAMP) --key $(BUILD)/$(1)/stamps/sdc_$(call sdc_stem,$(2),$(3)).json --input $(SPEF_DB_$(1)) \
+	  --input $(HANDOFF_SPEF)/$(1)_$(3).spef --input $(REPO)/$(2) --input $(FLOW)/handoff_sdc.tcl --input $(SIGNOFF_HOME)/sdc.tcl \
+	  $(foreach f,$($(SDC_LIBS_$(1))_$(3)),--input $(f)) --output $(HANDOFF_SDC)/$(call sdc_stem,$(2),$(3)).sdc -- bash -c '\
+	  env HANDOFF_SDC_LIBERTY="$($(SDC_LIBS_$(1))_$(3))" HANDOFF_SDC_DB=$(SPEF_DB_$(1)) \
+	    HANDOFF_SDC_SPEF=$(HANDOFF_SPEF)/$(1)_$(3).spef HANDOFF_SDC_SOURCE=$(REPO)/$(2) HANDOFF_SDC_NAME=$(2) \
+	    HANDOFF_SDC_CORNER=$(3) HANDOFF_SDC_OUTPUT=$(HANDOFF_SDC)/$(call sdc_stem,$(2),$(3)).sdc \
+	    $(DATABASE_EXE) -threads $(THREADS) -exit -no_init $(FLOW)/handoff_sdc.tcl \
+	    > $(HANDOFF_SDC)/$(call sdc_stem,$(2),$(3)).log 2>&1 || { tail -5 $(HANDOFF_SDC)/$(call sdc_stem,$(2),$(3)).log; exit 1; }'
+	grep "^handoff_sdc:" $(HANDOFF_SDC)/$(call sdc_stem,$(2),$(3)).log
+
+endef
+
+.PHONY: handoff-sdc
+handoff-sdc: handoff-spef
+	mkdir -p $(HANDOFF_SDC)
+	$(foreach level,demod giresun_rx,$(foreach sdc,$(SDC_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),$(call corner_sdc,$(level),$(sdc),$(corner)))))
+	$(PYTHON) $(FLOW)/signoff_slack.py $(SIGNOFF_REPORTS) --repo $(REPO) --out $(HANDOFF_SDC)/signoff_timing.tsv
+
 # PAD ORDER
 # The pad order of the chip's final DEF, held to the plan's pinout. make pad-order also rewrites
 # the table of the integration notes.
@@ -59,24 +121,27 @@ pad-order: $(CHIP_FINAL)
 
 # HAND-OFF VIEWS
 # The chip's sealed and filled GDS, the partition's GDS, abstract and timing views, both levels'
-# final netlists and their parasitics at every corner, the constraints of both modes of both
-# levels, the pad order and the two reset results, listed in the manifest with their checksums.
+# netlists (plain and power-aware), final DEFs and parasitics at every corner, the constraints of
+# both modes of both levels at every corner with sign-off's slack, the pad order and the two reset
+# results, listed in the manifest with their checksums.
 HANDOFF = $(REPO)/build/handoff
 HANDOFF_FILES = \
   gds/giresun_rx.gds=$(CHIP_FILLED) \
   gds/demod.gds=$(BUILD)/demod/final/demod.gds \
   lef/demod.lef=$(VIEWS)/demod.lef \
   $(foreach corner,$(HANDOFF_CORNERS),lib/demod_$(corner).lib=$(VIEWS)/demod_$(corner).lib) \
-  netlist/giresun_rx.v=$(CHIP_DIR)/giresun_rx.v \
-  netlist/demod.v=$(BUILD)/demod/final/demod.v \
+  $(foreach level,giresun_rx demod,netlist/$(level).v=$(HANDOFF_NETLIST)/$(level).v \
+    netlist/$(level)_pg.v=$(HANDOFF_NETLIST)/$(level)_pg.v def/$(level).def=$(NETLIST_DEF_$(level))) \
   $(foreach level,giresun_rx demod,$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef=$(HANDOFF_SPEF)/$(level)_$(corner).spef)) \
-  $(foreach sdc,$(DEMOD_MODES) $(GIRESUN_RX_MODES),sdc/$(notdir $(sdc))=$(REPO)/$(sdc))
+  $(foreach level,demod giresun_rx,$(foreach sdc,$(SDC_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),\
+    sdc/$(call sdc_stem,$(sdc),$(corner)).sdc=$(HANDOFF_SDC)/$(call sdc_stem,$(sdc),$(corner)).sdc))) \
+  results/signoff_timing.tsv=$(HANDOFF_SDC)/signoff_timing.tsv
 
 # The two reset results go with the views as short reports: recovery and removal on every
 # asynchronous reset from the flat timing check, and the clock-stop netlist simulation. Each must
 # pass, and the read test ends the target.
 .PHONY: handoff
-handoff: giresun_rx-fill demod-views handoff-spef
+handoff: giresun_rx-fill demod-views handoff-spef handoff-netlist handoff-sdc
 	$(MAKE) own-check-flat_timing own-check-clock_stop
 	rm -rf $(HANDOFF)
 	$(PAD_ORDER) --csv $(HANDOFF)/pads/giresun_rx_pad_order.csv

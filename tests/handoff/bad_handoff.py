@@ -62,6 +62,14 @@ def remove(folder, name):
     manifest.write_text("\n".join(lines) + "\n")
 
 
+def drop_diode(netlist_text):
+    """Takes the first antenna diode out of a netlist."""
+    match = re.search(r"^\s*sg13g2_antennanp\s+(\S+)\s*\([^;]*;\n", netlist_text, re.M)
+    if match is None:
+        raise SystemExit("bad inputs: no antenna diode in the netlist")
+    return netlist_text[:match.start()] + netlist_text[match.end():], match.group(1).lstrip("\\")
+
+
 def move_pad(def_text, pad, other):
     """Swaps the placements of two pads."""
     places = {}
@@ -93,6 +101,8 @@ def main():
 
     # BROKEN VIEWS
     liberty = (good / "lib" / "demod_slow.lib").read_text()
+    without_diode, diode = drop_diode((good / "netlist" / "giresun_rx.v").read_text())
+    unpowered = (good / "netlist" / "demod_pg.v").read_text().replace(".VDD(VDD)", ".VDD()", 1)
     cases = [
         ("liberty_pins", "a partition Liberty whose pin crc_pass is named crc_passed",
          lambda folder: replace(folder, "lib/demod_slow.lib", liberty.replace('pin("crc_pass")', 'pin("crc_passed")')),
@@ -109,9 +119,15 @@ def main():
         ("missing_corner", "no fast Liberty of the partition",
          lambda folder: remove(folder, "lib/demod_fast.lib"),
          "lib/demod_fast.lib is missing"),
+        ("missing_diode", f"the chip's netlist without the antenna diode {diode}",
+         lambda folder: replace(folder, "netlist/giresun_rx.v", without_diode),
+         "netlist/giresun_rx.v lacks instances that the DEF or the SPEF names: 1,"),
+        ("open_supply", "the partition's power-aware netlist with one cell's VDD pin open",
+         lambda folder: replace(folder, "netlist/demod_pg.v", unpowered),
+         "netlist/demod_pg.v leaves a supply pin open or off the supply ports on instances: 1,"),
         ("checksum", "a changed constraint file with its old checksum",
-         lambda folder: tamper(folder, "sdc/giresun_rx_func.sdc", "set_max_delay 1.0 -to [all_outputs]\n"),
-         "sdc/giresun_rx_func.sdc does not match its checksum"),
+         lambda folder: tamper(folder, "sdc/giresun_rx_func_slow.sdc", "set_max_delay 1.0 -to [all_outputs]\n"),
+         "sdc/giresun_rx_func_slow.sdc does not match its checksum"),
     ]
 
     caught = 0
