@@ -104,9 +104,15 @@ own-checks-bad: giresun_rx-signoff-db handoff-spef
 # because PDK_ROOT holds a later revision of it.
 HANDOFF_CHECK = $(PYTHON) tests/handoff/read_test.py --cell-liberty $(PLATFORM_DIR)/lib --jobs $(THREADS)
 
+# The read test runs with the sign-off command's folder hidden under an empty one, so that the
+# hand-off is seen to read without it.
+SIGNOFF_HOME = $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
+HIDE_SIGNOFF = unshare -m sh -c 'mount -t tmpfs none $(SIGNOFF_HOME) && exec "$$0" "$$@"'
+
 .PHONY: handoff-check handoff-check-bad
 handoff-check:
-	$(HANDOFF_CHECK) $(HANDOFF) --work $(REPO)/build/handoff_check | tee $(REPO)/build/handoff_check.txt
+	$(HIDE_SIGNOFF) $(HANDOFF_CHECK) $(HANDOFF) --work $(REPO)/build/handoff_check \
+	  --unreadable $(SIGNOFF_HOME)/sdc.tcl | tee $(REPO)/build/handoff_check.txt
 
 # Each bad input is one broken view in a copy of the hand-off, and a pad on a wrong edge of the
 # chip's final DEF, and each must fail for its own fault.

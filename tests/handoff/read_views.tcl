@@ -14,9 +14,9 @@ if {[catch {
   }
   link_design $::env(READ_TOP)
 
-  # The constraints are those of the routed level, with its clocks propagated. Their port
-  # budgets count from the clocks' mean arrival, which needs the parasitics, and their loads
-  # are timed only once the parasitics are read again.
+  # The constraints are those of the routed level at this corner, with its clocks propagated
+  # and the mean clock arrivals written as figures. The parasitics are read again after them,
+  # as sign-off reads them.
   read_spef $::env(READ_SPEF)
   set clock_tree_built 1
   read_sdc $::env(READ_SDC)
@@ -30,6 +30,31 @@ set out [open $::env(READ_RESULT) w]
 # SLACK
 foreach {name kind} {setup max hold min} {
   puts $out "slack $name [sta::worst_slack_cmd $kind]"
+}
+
+# SETUP CHECKS
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -no_output_delay \
+  -loops -generated_clocks
+foreach line [split [sta::redirect_string_end] \n] {
+  if {$line ne ""} {
+    puts $out "check_setup $line"
+  }
+}
+
+# CLOCKS
+sta::redirect_string_begin
+report_clock_properties
+set report [sta::redirect_string_end]
+puts $report
+foreach line [split $report \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {![llength $fields] || [set clock [get_clocks -quiet [lindex $fields 0]]] eq ""} {
+    continue
+  }
+  set state [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]
+  set sources [join [lmap pin [get_property $clock sources] {get_full_name $pin}] +]
+  puts $out "clock $fields $state $sources"
 }
 
 # PARASITICS
