@@ -335,10 +335,10 @@ Mutants argued unreachable
 --------------------------
 
 After the mutant closure of run 29 these survivors remain at the two levels. We read each one
-against the RTL and give the rule that keeps every input from reaching it. Four more survive
-without such an argument: partition 14, whose changed fill count is reached by some locks (run
-record of the mutant closure), and partition 109 and chip 94 and 107 in control logic, which were
-not analysed. Registers without reset are judged from the partition's reset, which holds
+against the RTL and give the rule that keeps every input from reaching it. Partition 14 and 109 and
+chip 107 can be reached, and for them we give what changes, why no run sees it and what is not
+covered. Chip 94 changes chunks where it is reached, and it stays open with the attempt that failed
+to reach it. Registers without reset are judged from the partition's reset, which holds
 ``core_rst_n`` low for at least three ``core_clk`` edges after ``rst_n`` rises (synchronizer and
 partition retiming), while ``core_clk`` runs. The specification lets only ``adc_clk`` and
 ``host_clk`` stop.
@@ -379,3 +379,19 @@ partition retiming), while ``core_clk`` runs. The specification lets only ``adc_
      - bit 3 of the fill count inverted in ``fill + 7'd1`` of ``u_demod1`` (input stage, line 64)
      - The fill count only feeds the detector's clamp, which acts when the lock position plus the count is below 40. The count restarts only at reset, a flush or a disable, and the detector needs three 20-sample windows, so the first lock comes at the 61st sample. From the 58th sample on, the changed count never reads below 49 (it runs 9, 2, 11, 4 and so on up to 64), so the clamp is off for every lock, as it is in the RTL.
      - none beyond the runs' flushes (``adc_clk`` stops, router commits), each followed by locks
+   * - partition 14
+     - bit 6 of the fill count inverted in ``fill == RAM_DEPTH`` (input stage, line 64), so the count no longer stops at 64: after a flush it runs from 64 to 127, wraps to 0 and starts again at 64
+     - The count is read only by the detector's clamp (detector, line 249). In the RTL the clamp never acts, because the first lock after a flush comes at the 61st sample with a count of 61. With the change the clamp's 7-bit sum wraps, and it acts on a lock whose count is 0 or whose count and peak position add up to 128 or more. The first lock after a flush that falls inside a preamble is such a lock for any position of 4 or more, and it starts its read 20 samples plus its position early (24 to 39). Other locks that the clamp takes start up to 43 samples early. Such a read mostly meets the preamble at the wrong chip timing. Every packet of the runs still arrives whole, since the SYNC fields of the cases (56 and 128 us) leave time for the lock to be lost and taken again, and in the one reach that we traced the receiver model with the change gave the same chunks. A packet whose SYNC field is too short for a second lock would be lost. Not covered: we have not shown that every such lock is dropped and taken again in time, and the interface gives no shortest SYNC field that the chip must capture.
+     - the margins case at -4 dB (run 29) reached it once, on context 3 with a count of 124 and position 14, and the receiver model with the change gave the same chunks
+   * - partition 109
+     - ``locked`` is never reset (lock control, line 42), so a context that is locked when ``rst_n`` falls is still locked after it, with its mode, symbol state, fill count and valid flag reset
+     - A lock is only ever taken on a preamble, so the stale lock belongs to the packet that was on the air as ``rst_n`` fell, which the interface does not require after the reset. The mode is back in search, where four faint symbols raise ``lost`` and drop the lock (decision stage, line 243). Once that packet has ended its bin is quiet, every symbol is faint, and the lock is gone after 4 us of samples. The next packet on that channel follows the shortest interframe space of the standard (SIFS, 10 us) or more, so the detector locks on its preamble as in the RTL. Not covered: a lock still held from a packet that ended less than 4 us before ``rst_n`` fell, with ``rst_n`` held low long enough that the next packet starts within 4 us of its release. That packet meets the stale lock, and we have not simulated it.
+     - none; ``rst_mid`` asserts ``rst_n`` in mid-traffic and checks the next packet of every channel
+   * - chip 94
+     - ``load_second`` stuck at 1 for ``commit_state_word`` of ``u_demod2`` (update stage, line 371), so word 1 of an event is loaded again in the cycle of its first write-back
+     - Open, not unreachable. In that cycle the first stage still holds the same event, but ``length_product`` holds the LENGTH of the next event's word 0 if that event was popped two cycles after this one. The reloaded word then carries the wrong PSDU count when this event is the header decision of a 5.5 or 11 Mb/s packet, and the packet's payload and end chunks change. That needs a second event in the queue as the header decision is popped: another context's symbol event within one or two cycles of it in the same partition, or a backlog. In the cases two contexts of one partition carry packets at once only under a router table that puts channels 25 MHz apart on one partition, as the overflow run does for partition 0.
+     - channels 1 and 11 of the sensitivity case, which start together, routed to partition 2. On contexts 0 and 2 the run passed with the change, and a probe in the RTL showed the two header decisions 82.5 ns or more apart for every start of channel 11 from -150 to +150 ns in 6.25 ns steps. On contexts 1 and 2 the run passed with the change for every start from -100 to +100 ns in the same steps. Not kept in the bench.
+   * - chip 107
+     - ``first_stage`` of the reset synchronizer of the ``adc_clk`` monitor's toggle is never reset (reset synchronizer, line 10, in ``u_reset_control.u_adc_monitor``), so after ``rst_n`` the toggle leaves reset on the first ``adc_clk`` edge instead of the second
+     - The toggle is read only by the monitor, whose ``running`` flag is ``STATUS`` bit 0 and, together with the ``adc`` side's ready flag, lets the core start reading. The ready flag rises on the third ``adc_clk`` edge after ``rst_n`` in both, as the toggle does in the RTL, and it crosses through the same two-flop synchronizer, so the core starts on the same word. Only bit 0 changes, rising one ``adc_clk`` period (12.5 ns) earlier, about 40 ns after ``rst_n`` rises or after ``adc_clk`` returns to a chip that was reset while it was stopped. The interface gives no delay for bit 0, and a frame that starts after ``rst_n`` rises makes its read at bit 8, at least 375 ns later. Stop detection is unchanged, because the toggle keeps its period.
+     - none; ``rst_mid`` reads ``STATUS`` after ``rst_n`` with ``adc_clk`` running, and ``adc_stop`` reads it with ``adc_clk`` stopped and polls it as the clock returns

@@ -41,7 +41,7 @@ grep -E '^%Warning' "$out/build.log" | grep -v 'tests/models\|sg13g2' || true
 if [ $# -gt 0 ]; then
   runs="$*"
 else
-  runs="workload rates adc_stop host_stop host_reset_sweep adc_reset spi rst_mid overflow pause sensitivity"
+  runs=$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 for run in $runs; do echo "$run"; done | xargs -P "$jobs" -I{} sh -c \
   "'$out/obj/bench' +verilator+seed+1 +test={} +period_ns=7.5 > '$out/run.{}.log' 2>&1 || true"
