@@ -337,8 +337,9 @@ Mutants argued unreachable
 After the mutant closure of run 29 these survivors remain at the two levels. We read each one
 against the RTL and give the rule that keeps every input from reaching it. Partition 14 and 109 and
 chip 107 can be reached, and for them we give what changes, why no run sees it and what is not
-covered. Chip 94 changes chunks where it is reached, and it stays open with the attempt that failed
-to reach it. Registers without reset are judged from the partition's reset, which holds
+covered. Chip 107 changes a register that the interface leaves unspecified, and it stays open
+until the interface states it. Chip 94 changes chunks where it is reached, and it stays open with
+the attempt that failed to reach it. Registers without reset are judged from the partition's reset, which holds
 ``core_rst_n`` low for at least three ``core_clk`` edges after ``rst_n`` rises (synchronizer and
 partition retiming), while ``core_clk`` runs. The specification lets only ``adc_clk`` and
 ``host_clk`` stop.
@@ -385,13 +386,13 @@ partition retiming), while ``core_clk`` runs. The specification lets only ``adc_
      - the margins case at -4 dB (run 29) reached it once, on context 3 with a count of 124 and position 14, and the receiver model with the change gave the same chunks
    * - partition 109
      - ``locked`` is never reset (lock control, line 42), so a context that is locked when ``rst_n`` falls is still locked after it, with its mode, symbol state, fill count and valid flag reset
-     - A lock is only ever taken on a preamble, so the stale lock belongs to the packet that was on the air as ``rst_n`` fell, which the interface does not require after the reset. The mode is back in search, where four faint symbols raise ``lost`` and drop the lock (decision stage, line 243). Once that packet has ended its bin is quiet, every symbol is faint, and the lock is gone after 4 us of samples. The next packet on that channel follows the shortest interframe space of the standard (SIFS, 10 us) or more, so the detector locks on its preamble as in the RTL. Not covered: a lock still held from a packet that ended less than 4 us before ``rst_n`` fell, with ``rst_n`` held low long enough that the next packet starts within 4 us of its release. That packet meets the stale lock, and we have not simulated it.
-     - none; ``rst_mid`` asserts ``rst_n`` in mid-traffic and checks the next packet of every channel
+     - A lock is only ever taken on a preamble, so the stale lock belongs to the packet that was on the air as ``rst_n`` fell, which the interface does not require after the reset. The mode is back in search, where four faint symbols raise ``lost`` and drop the lock (decision stage, line 243). Once that packet has ended its bin is quiet, every symbol is faint, and the lock is gone after 4 us of samples. The next packet on that channel follows the shortest interframe space of the standard (SIFS, 10 us) or more, so the detector locks on its preamble as in the RTL. Not covered: a lock still held from a packet that ended less than 4 us before ``rst_n`` fell, with ``rst_n`` held low long enough that the next packet starts within 4 us of its release. That packet meets the stale lock. A directed attempt (a variant of ``rst_mid``, not kept in the bench) held ``rst_n`` from the middle of a bin 0 packet until 150 to 350 ADC words (1.9 to 4.4 us) before the next bin 0 packet, the latest release at which the bench still requires it. With the change the kept lock was dropped 387 words (4.8 us) after ``rst_n`` rose in every case, whatever the input, and the detector locked on the new packet at most 160 words (2 us) later than the RTL and 6 us into its 56 us SYNC field, so the packet arrived whole in both. The change only delays the first lock of that context after ``rst_n``, which no output shows. A packet that it could lose has its SFD within about 8 us of ``rst_n`` rising, so it started before ``rst_n`` rose, and the interface does not require it.
+     - ``rst_mid`` asserts ``rst_n`` in mid-traffic and checks the next packet of every channel; the directed variant above was run with the sign-off command's mutated model of run 36 and passed with and without the change
    * - chip 94
      - ``load_second`` stuck at 1 for ``commit_state_word`` of ``u_demod2`` (update stage, line 371), so word 1 of an event is loaded again in the cycle of its first write-back
      - Open, not unreachable. In that cycle the first stage still holds the same event, but ``length_product`` holds the LENGTH of the next event's word 0 if that event was popped two cycles after this one. The reloaded word then carries the wrong PSDU count when this event is the header decision of a 5.5 or 11 Mb/s packet, and the packet's payload and end chunks change. That needs a second event in the queue as the header decision is popped: another context's symbol event within one or two cycles of it in the same partition, or a backlog. In the cases two contexts of one partition carry packets at once only under a router table that puts channels 25 MHz apart on one partition, as the overflow run does for partition 0.
      - channels 1 and 11 of the sensitivity case, which start together, routed to partition 2. On contexts 0 and 2 the run passed with the change, and a probe in the RTL showed the two header decisions 82.5 ns or more apart for every start of channel 11 from -150 to +150 ns in 6.25 ns steps. On contexts 1 and 2 the run passed with the change for every start from -100 to +100 ns in the same steps. Not kept in the bench.
    * - chip 107
      - ``first_stage`` of the reset synchronizer of the ``adc_clk`` monitor's toggle is never reset (reset synchronizer, line 10, in ``u_reset_control.u_adc_monitor``), so after ``rst_n`` the toggle leaves reset on the first ``adc_clk`` edge instead of the second
-     - The toggle is read only by the monitor, whose ``running`` flag is ``STATUS`` bit 0 and, together with the ``adc`` side's ready flag, lets the core start reading. The ready flag rises on the third ``adc_clk`` edge after ``rst_n`` in both, as the toggle does in the RTL, and it crosses through the same two-flop synchronizer, so the core starts on the same word. Only bit 0 changes, rising one ``adc_clk`` period (12.5 ns) earlier, about 40 ns after ``rst_n`` rises or after ``adc_clk`` returns to a chip that was reset while it was stopped. The interface gives no delay for bit 0, and a frame that starts after ``rst_n`` rises makes its read at bit 8, at least 375 ns later. Stop detection is unchanged, because the toggle keeps its period.
-     - none; ``rst_mid`` reads ``STATUS`` after ``rst_n`` with ``adc_clk`` running, and ``adc_stop`` reads it with ``adc_clk`` stopped and polls it as the clock returns
+     - The toggle is read only by the monitor, whose ``running`` flag is ``STATUS`` bit 0 and, together with the ``adc`` side's ready flag, lets the core start reading. The ready flag rises on the third ``adc_clk`` edge after ``rst_n`` in both, as the toggle does in the RTL, and it crosses through the same two-flop synchronizer, so the core starts on the same word. Only bit 0 changes, rising one ``adc_clk`` period (12.5 ns) earlier, about 40 ns after ``rst_n`` rises or after ``adc_clk`` returns to a chip that was reset while it was stopped. The interface gives no delay for bit 0, and a frame that starts after ``rst_n`` rises makes its read at bit 8, at least 375 ns later. A directed attempt found one more difference: with ``rst_n`` released while ``adc_clk`` is stopped, and ``adc_clk`` giving exactly two edges before it stops again for 1 to 2 us, the monitor with the change declares that stop (``ADC_STOPS`` reads 1, and the extra restart leaves ``SAMPLES0`` to ``SAMPLES3`` one to three lower), while the RTL declares none, because it needs a third edge after ``rst_n`` before ``adc_clk`` counts as running. The interface defines a stop only for a running clock and does not say from which edge after ``rst_n`` a clock is running, so no check written from it can tell two edges from three. Open: the interface is to state that edge, and a step of ``rst_mid`` then catches the change (seen to fail with the sign-off command's mutated model of run 36: ``ADC_STOPS after adc_clk stopped at its second edge after rst_n (0x05) reads 0001, expected 0000``); neither is in release 1.0.1.
+     - ``rst_mid`` reads ``STATUS`` after ``rst_n`` with ``adc_clk`` running, and ``adc_stop`` reads it with ``adc_clk`` stopped and polls it as the clock returns; the directed step above was run outside the bench
