@@ -116,13 +116,13 @@ $(1)-pins: $(1)-stitch
 	cp $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb $$($(1)_RESULTS)/3_2_place_iop.odb
 
 $(1)-global: $(1)-pins
-	$$(call orfs_stage,$(1),3_3_place_gp,$$($(1)_RESULTS)/3_2_place_iop.odb,PLACEMENT,3_3_place_gp.odb)
+	$$(call orfs_stage,$(1),3_3_place_gp,$$($(1)_RESULTS)/3_2_place_iop.odb $$($(1)_RESULTS)/2_floorplan.sdc,PLACEMENT,3_3_place_gp.odb)
 
 $(1)-resize: $(1)-global
-	$$(call orfs_stage,$(1),3_4_place_resized,$$($(1)_RESULTS)/3_3_place_gp.odb $$(FLOW)/place_repair.tcl,PLACEMENT,3_4_place_resized.odb)
+	$$(call orfs_stage,$(1),3_4_place_resized,$$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_RESULTS)/2_floorplan.sdc $$(FLOW)/place_repair.tcl,PLACEMENT,3_4_place_resized.odb)
 
 $(1)-detail: $(1)-resize
-	$$(call orfs_stage,$(1),3_5_place_dp,$$($(1)_RESULTS)/3_4_place_resized.odb $$(FLOW)/detail_repair.tcl $$(FLOW)/place_repair.tcl $$(wildcard $$(FLOW)/$(1)/sram_ties.tcl),PLACEMENT,3_5_place_dp.odb)
+	$$(call orfs_stage,$(1),3_5_place_dp,$$($(1)_RESULTS)/3_4_place_resized.odb $$($(1)_RESULTS)/2_floorplan.sdc $$(FLOW)/detail_repair.tcl $$(FLOW)/place_repair.tcl $$(wildcard $$(FLOW)/$(1)/sram_ties.tcl),PLACEMENT,3_5_place_dp.odb)
 	$$(call orfs,$(1)) do-3_place do-3_place.sdc
 
 $(1)-cts: $(1)-detail
@@ -130,10 +130,10 @@ $(1)-cts: $(1)-detail
 	$$(call orfs,$(1)) do-4_cts
 
 $(1)-groute: $(1)-cts
-	$$(call orfs_stage,$(1),5_1_grt,$$($(1)_RESULTS)/4_cts.odb $$(FLOW)/fastroute.tcl $$(wildcard $$(FLOW)/$(1)/antennas.tcl),ROUTING,5_1_grt.odb 5_1_grt.sdc)
+	$$(call orfs_stage,$(1),5_1_grt,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(FLOW)/fastroute.tcl $$(wildcard $$(FLOW)/$(1)/antennas.tcl),ROUTING,5_1_grt.odb 5_1_grt.sdc)
 
 $(1)-droute: $(1)-groute
-	$$(call orfs_stage,$(1),5_2_route,$$($(1)_RESULTS)/5_1_grt.odb,ROUTING,5_2_route.odb)
+	$$(call orfs_stage,$(1),5_2_route,$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt.sdc,ROUTING,5_2_route.odb)
 	$$(call orfs_stage,$(1),5_3_fillcell,$$($(1)_RESULTS)/5_2_route.odb,ROUTING,5_3_fillcell.odb)
 	$$(call orfs,$(1)) do-5_route do-5_route.sdc
 
