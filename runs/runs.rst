@@ -19,7 +19,10 @@ router's final overflow. Run 33 gives the hand-off read test's worst setup and h
 levels, both modes and the slow and fast corners, on the hand-off's own views. Runs 34, 36
 and 37 give the figures of the sign-off command's whole runs, with placed cells as it counts
 them. Run 35 gives the flat check's worst setup and hold and the global router's overflow after
-repair.
+repair. Run 38 gives the flat check's figures on run 36's layout as the check now reads it (each
+corner's own extraction, the Liberty that sign-off reads). Runs 39 and 40 give the figures of the
+sign-off command's whole runs and release bars, with the cells that synthesis gives and that the
+own check ``cells_placed`` counts at placement.
 
 .. list-table::
    :header-rows: 1
@@ -576,3 +579,39 @@ repair.
      - as run 36
      - as run 36
      - :doc:`release_1_0`
+   * - 38
+     - both
+     - readings on run 36's layout: flat timing on each corner's extraction, kit revision 0.1.4, east column share of every cell, hand-off constraints and netlists
+     - +0.659 (flat)
+     - 0
+     - +0.070 (flat)
+     - n/a
+     - n/a
+     - as run 36
+     - as run 36
+     - as run 36
+     - :doc:`release_1_0_1`
+   * - 39
+     - both
+     - release 1.0.1 build: whole sign-off runs, own checks and hand-off from a clean checkout
+     - +0.363 partition, +0.548 chip
+     - 0
+     - +0.072 partition, +0.075 chip
+     - n/a
+     - 0
+     - 358,371 partition, 574,711 chip
+     - 13,629 / 16,039 partition, 26,219 / 30,643 top
+     - 53.39% partition, 51.71% top
+     - :doc:`release_1_0_1`
+   * - 40
+     - both
+     - the sign-off command's release bars on run 39's build
+     - as run 39
+     - 0
+     - as run 39
+     - n/a
+     - 0
+     - as run 39
+     - as run 39
+     - as run 39
+     - :doc:`release_1_0_1`
