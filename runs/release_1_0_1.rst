@@ -53,6 +53,14 @@ the hand-off 5 min more. Both release runs printed the one note that the release
 kit's extra rules were not run: this is a release of over 10,000 cells", so the partition's
 extra rules stand on its whole run.
 
+``make handoff-check-bad`` then gave the read test nine broken copies of run 39's hand-off, and
+each failed for its own fault, the two new ones among them::
+
+    missing_diode: the chip's netlist without the antenna diode ANTENNA_1: failed as it must (fault: netlist/giresun_rx.v lacks instances that the DEF or the SPEF names: 1, such as ANTENNA_1 (sg13g2_antennanp); ...)
+    open_supply: the partition's power-aware netlist with one cell's VDD pin open: failed as it must (fault: netlist/demod_pg.v leaves a supply pin open or off the supply ports on instances: 1, such as ANTENNA_1; ...)
+    checksum: a changed constraint file with its old checksum: failed as it must (fault: sdc/giresun_rx_func_slow.sdc does not match its checksum; ...)
+    handoff_bad: 9 of 9 bad inputs failed PASS
+
 The chip's layout is not that of release 1.0. The chip's functional constraints changed (see
 below), and the stamps of the placement and routing stages did not list the SDC that those
 stages load. A trial on run 36's build therefore redid the stages up to the clock tree, which
