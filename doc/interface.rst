@@ -457,6 +457,11 @@ its own clock. Nothing here resets the ``core_clk`` domain, which is reset by
    * - ``spi_cs_n`` high
      - frame logic cleared; an unfinished write is ignored
 
+The clock monitors restart with ``rst_n``. After ``rst_n`` rises, ``adc_clk``
+and ``host_clk`` each count as running from their third rising edge, so
+``STATUS`` bits 0 and 1 rise only after that edge, and a clock that stops
+before it is not declared stopped.
+
 No word is lost or repeated in a record FIFO across a domain reset. A packet
 whose chunks lie on both sides of a ``host`` reset ends with the truncated bit:
 after each ``host`` reset the host side sets that bit in the end chunk of every
