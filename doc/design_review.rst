@@ -335,11 +335,11 @@ Mutants argued unreachable
 --------------------------
 
 After the mutant closure of run 29 these survivors remain at the two levels. We read each one
-against the RTL and give the rule that keeps every input from reaching it. Partition 14 and 109 and
-chip 107 can be reached, and for them we give what changes, why no run sees it and what is not
-covered. Chip 107 changes a register that the interface leaves unspecified, and it stays open
-until the interface states it. Chip 94 changes chunks where it is reached, and it stays open with
-the attempt that failed to reach it. Registers without reset are judged from the partition's reset, which holds
+against the RTL and give the rule that keeps every input from reaching it. Partition 14 and 109
+can be reached, and for them we give what changes, why no run sees it and what is not covered.
+Chip 94 changes chunks where it is reached, and it stays open with the attempt that failed to
+reach it. Chip 107 changed behaviour that the interface left unstated. The interface now states
+it, and a bench step catches the change. Registers without reset are judged from the partition's reset, which holds
 ``core_rst_n`` low for at least three ``core_clk`` edges after ``rst_n`` rises (synchronizer and
 partition retiming), while ``core_clk`` runs. The specification lets only ``adc_clk`` and
 ``host_clk`` stop.
@@ -394,5 +394,5 @@ partition retiming), while ``core_clk`` runs. The specification lets only ``adc_
      - channels 1 and 11 of the sensitivity case, which start together, routed to partition 2. On contexts 0 and 2 the run passed with the change, and a probe in the RTL showed the two header decisions 82.5 ns or more apart for every start of channel 11 from -150 to +150 ns in 6.25 ns steps. On contexts 1 and 2 the run passed with the change for every start from -100 to +100 ns in the same steps. Not kept in the bench.
    * - chip 107
      - ``first_stage`` of the reset synchronizer of the ``adc_clk`` monitor's toggle is never reset (reset synchronizer, line 10, in ``u_reset_control.u_adc_monitor``), so after ``rst_n`` the toggle leaves reset on the first ``adc_clk`` edge instead of the second
-     - The toggle is read only by the monitor, whose ``running`` flag is ``STATUS`` bit 0 and, together with the ``adc`` side's ready flag, lets the core start reading. The ready flag rises on the third ``adc_clk`` edge after ``rst_n`` in both, as the toggle does in the RTL, and it crosses through the same two-flop synchronizer, so the core starts on the same word. Only bit 0 changes, rising one ``adc_clk`` period (12.5 ns) earlier, about 40 ns after ``rst_n`` rises or after ``adc_clk`` returns to a chip that was reset while it was stopped. The interface gives no delay for bit 0, and a frame that starts after ``rst_n`` rises makes its read at bit 8, at least 375 ns later. A directed attempt found one more difference: with ``rst_n`` released while ``adc_clk`` is stopped, and ``adc_clk`` giving exactly two edges before it stops again for 1 to 2 us, the monitor with the change declares that stop (``ADC_STOPS`` reads 1, and the extra restart leaves ``SAMPLES0`` to ``SAMPLES3`` one to three lower), while the RTL declares none, because it needs a third edge after ``rst_n`` before ``adc_clk`` counts as running. The interface defines a stop only for a running clock and does not say from which edge after ``rst_n`` a clock is running, so no check written from it can tell two edges from three. Open: the interface is to state that edge, and a step of ``rst_mid`` then catches the change (seen to fail with the sign-off command's mutated model of run 36: ``ADC_STOPS after adc_clk stopped at its second edge after rst_n (0x05) reads 0001, expected 0000``); neither is in release 1.0.1.
-     - ``rst_mid`` reads ``STATUS`` after ``rst_n`` with ``adc_clk`` running, and ``adc_stop`` reads it with ``adc_clk`` stopped and polls it as the clock returns; the directed step above was run outside the bench
+     - The toggle is read only by the monitor, whose ``running`` flag is ``STATUS`` bit 0 and, together with the ``adc`` side's ready flag, lets the core start reading. The ready flag rises on the third ``adc_clk`` edge after ``rst_n`` in both, as the toggle does in the RTL, and it crosses through the same two-flop synchronizer, so the core starts on the same word. Only bit 0 changes, rising one ``adc_clk`` period (12.5 ns) earlier, about 40 ns after ``rst_n`` rises or after ``adc_clk`` returns to a chip that was reset while it was stopped. The interface gives no delay for bit 0, and a frame that starts after ``rst_n`` rises makes its read at bit 8, at least 375 ns later. A directed attempt found one more difference: with ``rst_n`` released while ``adc_clk`` is stopped, and ``adc_clk`` giving exactly two edges before it stops again for 1 to 2 us, the monitor with the change declares that stop (``ADC_STOPS`` reads 1, and the extra restart leaves ``SAMPLES0`` to ``SAMPLES3`` one to three lower), while the RTL declares none, because it needs a third edge after ``rst_n`` before ``adc_clk`` counts as running. The interface defines a stop only for a running clock and does not say from which edge after ``rst_n`` a clock is running, so no check written from it can tell two edges from three. The interface now states that edge (a clock counts as running from its third rising edge after ``rst_n``, and a stop before it is not declared), and ``rst_mid`` begins with that step, which fails on the change: ``ADC_STOPS after adc_clk stopped at its second edge after rst_n (0x05) reads 0001, expected 0000``. Caught since release 1.0.1, not in it.
+     - bench run ``rst_mid``, step "rst_n with adc_clk stopped"; the sign-off command's mutant check on run 39's build with this bench catches it (chip control logic 19 of 20)

@@ -330,6 +330,18 @@ The count is now an own check (``cells_placed``) that sums the placement reports
 39 places 94,799 cells (4 x 16,039 and 30,643 at the top) against about 78,000, and routes 101,905
 cells with a signal pin (4 x 17,105 and 33,485). Release 1.0 gave run 28's 94,848.
 
+After the release
+-----------------
+
+Two changes followed the release commit and are not in its build:
+
+- The stamps of the placement and routing stages list the SDC that those stages load.
+- The interface states that after ``rst_n`` a clock counts as running from its third rising edge,
+  and ``rst_mid`` begins with a step that stops ``adc_clk`` at its second edge and requires
+  ``ADC_STOPS`` to stay 0. The sign-off command's bench, gate simulation and mutant checks on run
+  39's build with this bench pass, and the chip's mutants read 26 of 30 and 19 of 20, chip 107
+  now caught. The partition's mutants read 27 of 30 and 17 of 20, as before.
+
 Sign-off figures
 ----------------
 
