@@ -23,8 +23,9 @@ not the cause: every net of both extractions was found under its own name.
 The router's timer joins the halves at the pin. ``u_demod0/output858/X`` (``crc_pass``) then sees
 0.0449 pF, its 1.2 fF inside the partition, 40.9 fF of top wire and the trigger register's pin.
 The checks now call the timer named by ``PNR_EXE`` only. That reading still gave 1,512 warnings,
-because the flow's final netlist leaves out every cell without a Liberty view while the
-extraction keeps their pins as nodes::
+because the flow's final netlist leaves out every cell whose LEF class marks it as layout only
+(the antenna diodes, which do have a Liberty view, and the bond pads) while the extraction keeps
+their pins as nodes::
 
     [WARNING STA-1647] .../giresun_rx/base/6_final.spef: net _00422_ has no pin antenna_70:A.
     [WARNING STA-1654] .../giresun_rx/base/6_final.spef: net _00422_ has no node antenna_70:A.

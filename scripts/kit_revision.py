@@ -55,6 +55,12 @@ def level_extraction(values, corner, output, unrouted, scales):
     return output
 
 
+def measured_constraints(sdc, extraction, output):
+    """The constraints with the extraction read ahead of them, as sign-off reads them."""
+    output.write_text(f"read_spef {{{extraction}}}\nsource {{{sdc}}}\n")
+    return output
+
+
 def partition_view(options, liberty, corner, sdc, folder):
     """The partition's timing view at one corner, written as the flow writes it, in a session of its own."""
     view = folder / f"{options.partition}_{corner}.lib"
@@ -113,6 +119,13 @@ def revision_runs(options, liberty, levels, netlists, work):
                     need_files(options.lef + [options.view_lef])
             extraction = level_extraction(spef, corner, folder / f"{level}_{corner}.spef", unrouted, scales)
             for mode in options.modes:
+                name = f"{corner}_{mode}"
+                constraints = need_files([sdc_of[level](mode)])[0]
+                # The partition's port budgets count from the register nearest the mean clock arrival,
+                # which its constraints pick as they are read. Without the wires the pick fell on a
+                # register 27 ps later than sign-off's, and every port path lost that much.
+                if level == "partition":
+                    constraints = measured_constraints(constraints, extraction, folder / f"{name}.sdc")
                 design = {
                     "FLAT_LEF": lefs,
                     "FLAT_LIBERTY": files,
@@ -122,9 +135,8 @@ def revision_runs(options, liberty, levels, netlists, work):
                     "FLAT_PARTITION_SPEF": "",
                     "FLAT_UNROUTED": sorted(unrouted),
                     "FLAT_INSTANCES": [],
-                    "FLAT_SDC": need_files([sdc_of[level](mode)])[0],
+                    "FLAT_SDC": constraints,
                 }
-                name = f"{corner}_{mode}"
                 lines, _, _ = timer_session(options, SCRIPT, folder, name, design, sorted(unrouted))
                 yield level, corner, mode, result_of(lines, folder, name)
 

@@ -1,9 +1,10 @@
 read_db $::env(LOAD_DB)
 
 # CELLS WITH A SIGNAL PIN
-# The flow's netlist leaves out every cell without a Liberty view, the antenna diodes and bond
-# pads among them, but the extraction keeps their pins as nodes of the nets. Only cells with no
-# signal pin at all (fill, decap, pad fillers) are left out here, so that every node has its pin.
+# The flow's netlist leaves out the cells whose LEF class marks them as layout only, among them
+# the bond pads (COVER) and the antenna diodes (CORE ANTENNACELL), although the diodes have a
+# Liberty view. The extraction keeps their pins as nodes of the nets. Only cells with no signal
+# pin at all (fill, decap, pad fillers) are left out here, so that every node has its pin.
 set no_signal {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {

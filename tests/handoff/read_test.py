@@ -451,7 +451,8 @@ def time_level(options, folder, level, corner, mode, bond_cells):
     if missing:
         faults.append(f"{name}: {len(missing)} drivers lack parasitics, such as " + "; ".join(missing[:3]))
 
-    # The bond pads have no Liberty view and time as boxes. Any other warning is a fault, so an
+    # The bond pads (bondpad_70x70) are metal alone, with no Liberty view, and time as boxes. The
+    # pad cells in front of them take the kit's pad Liberty. Any other warning is a fault, so an
     # instance or net of the SPEF that the netlist lacks fails the run.
     warnings = 0
     for line in (work / "sta.log").read_text(errors="replace").splitlines():
