@@ -120,3 +120,22 @@ handoff-check-bad:
 	$(PYTHON) tests/handoff/bad_handoff.py --handoff $(HANDOFF) --unsealed-gds $(CHIP_DIR)/giresun_rx.gds \
 	  --def $(CHIP_DIR)/giresun_rx.def --lef $(IO_LEFS) --work $(REPO)/build/handoff_bad -- $(HANDOFF_CHECK) \
 	  | tee $(REPO)/build/handoff_bad.txt
+
+# POWER SCENARIOS
+# Power on other windows of the bench's runs, the partition's first, so that the chip's run counts
+# each partition at the same scenario's power and not at its workload power. The partition's
+# figure is that of u_demod0, which the chip counts four times.
+POWER_SCENARIOS ?= quiet adc_stopped
+SCENARIO_THREADS ?= 4
+
+.PHONY: power-scenarios
+power-scenarios:
+	status=0; for scenario in $(POWER_SCENARIOS); do \
+	  out=$(REPO)/build/signoff/power_$$scenario; \
+	  signoff run signoff/demod.toml --only power -j $(SCENARIO_THREADS) -D power_scenario=signoff/power/$$scenario.toml \
+	    --out $${out}_demod > $${out}_demod.log 2>&1 || status=1; tail -1 $${out}_demod.log; \
+	  $(PYTHON) scripts/power_scenario.py --scenario signoff/power/$$scenario.toml \
+	    --partition-report $${out}_demod/report.json --out build/signoff/power_$$scenario.toml || { status=1; continue; }; \
+	  signoff run signoff/giresun_rx.toml --only power -j $(SCENARIO_THREADS) -D power_scenario=build/signoff/power_$$scenario.toml \
+	    --out $${out}_giresun_rx > $${out}_giresun_rx.log 2>&1 || status=1; tail -1 $${out}_giresun_rx.log; \
+	done; exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/demod.limits.toml"
+include = ["signoff/demod.limits.toml", "$power_scenario"]
 design = "designs/demod.json"
 
 # PORTS, FUNCTIONAL MODE
@@ -85,3 +85,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["reg_address[4]", "reg_address[5]", "reg_address[6]", "reg_address[7]"]
 reason = "the chip addresses a partition's 16 registers with reg_address[3:0] and drives bits 7:4 low; the pins keep the plan's 8-bit register bus"
+
+# POWER SCENARIO
+# The run and window that give the activity for power. The release figures take the whole
+# workload run; make power-scenarios names another file here for each scenario.
+[vars]
+power_scenario = "signoff/power/workload.toml"

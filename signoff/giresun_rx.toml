@@ -1,4 +1,4 @@
-include = "signoff/giresun_rx.limits.toml"
+include = ["signoff/giresun_rx.limits.toml", "$power_scenario"]
 design = "design.json"
 
 # PORTS, FUNCTIONAL MODE
@@ -197,3 +197,9 @@ reason = "record FIFO base, the read position that a host reset keeps. The core 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitch places where a top chain passes from one clock tree to another. Each is open while the launching register's clock is low, which gives the next register half a shift cycle of hold, and its output reaches only that register's scan input, which scan_en deselects in functional mode"
+
+# POWER SCENARIO
+# The run and window that give the activity for power. The release figures take the whole
+# workload run; make power-scenarios names another file here for each scenario.
+[vars]
+power_scenario = "signoff/power/workload.toml"

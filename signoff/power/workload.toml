@@ -1,0 +1,1 @@
+# The whole workload run, with no window, as every release figure takes it.
