@@ -97,48 +97,60 @@ foreach inst [$block getInsts] {
 # hang on trunk buffers of their own, up to 8 gates each, placed at the middle of their clock
 # pins and fed from the nearest branch. The balance after the tree then moves and delays each
 # gate.
+# Gates are grouped on their own side of the partition stack, since a group that mixed both
+# columns would put its buffer over a partition and stretch its net across the stack.
 # The floorplan step marks every gate as not to be touched, so the mark is lifted while its
 # clock pin moves.
-set gates {}
+lassign $::plan_core core_x0 core_y0 core_x1 core_y1
+set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+set sided(west) {}
+set sided(east) {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
     lassign [$iterm getAvgXY] found x y
-    lappend gates [list $iterm $x $y]
+    set side [expr {$x / double($dbu) < $middle_x ? "west" : "east"}]
+    lappend sided($side) [list $iterm $x $y]
   }
 }
-set gates [lsort -real -index 2 $gates]
-set groups [expr {([llength $gates] + 7) / 8}]
-for {set group 0} {$group < $groups} {incr group} {
-  set size [expr {([llength $gates] + $groups - 1) / $groups}]
-  set members [lrange $gates [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach member $members {
-    set sum_x [expr {$sum_x + [lindex $member 1]}]
-    set sum_y [expr {$sum_y + [lindex $member 2]}]
-  }
-  set x [expr {$sum_x / [llength $members] / $dbu}]
-  set y [expr {$sum_y / [llength $members] / $dbu}]
-  set best ""
-  foreach branch $branches {
-    lassign $branch net side branch_y
-    lassign $::region_box(${side}_column) x0 y0 x1 y1
-    set distance [expr {abs($x - ($x0 + $x1) / 2.0) + abs($y - $branch_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+set gates [concat $sided(west) $sided(east)]
+set groups 0
+foreach side {west east} {
+  set members_all [lsort -real -index 2 $sided($side)]
+  set count [expr {([llength $members_all] + 7) / 8}]
+  for {set part 0} {$part < $count} {incr part} {
+    set size [expr {([llength $members_all] + $count - 1) / $count}]
+    set members [lrange $members_all [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
     }
-  }
-  set net [::trunk_buffer clock_trunk_gates_$group $x $y $best]
-  foreach member $members {
-    set iterm [lindex $member 0]
-    set inst [$iterm getInst]
-    set locked [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $locked
+    set x [expr {$sum_x / [llength $members] / $dbu}]
+    set y [expr {$sum_y / [llength $members] / $dbu}]
+    set best ""
+    foreach branch $branches {
+      lassign $branch net branch_side branch_y
+      if {$branch_side ne $side} {
+        continue
+      }
+      if {$best eq "" || abs($y - $branch_y) < $best_distance} {
+        set best $net
+        set best_distance [expr {abs($y - $branch_y)}]
+      }
+    }
+    set net [::trunk_buffer clock_trunk_gates_$groups $x $y $best]
+    incr groups
+    foreach member $members {
+      set iterm [lindex $member 0]
+      set inst [$iterm getInst]
+      set locked [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $locked
+    }
   }
 }
 
