@@ -47,3 +47,5 @@ equivalence = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(THREAD
   $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" $(abspath $(9))
 EQUIVALENCE_WALL_S ?= 300
 SYNTH_KEEP_CELLS = *u_cell
+
+include $(TOOLS_DIR)/register_equivalence.mk

@@ -1,0 +1,226 @@
+#!/usr/bin/env bash
+set -euo pipefail
+if [ $# -ne 9 ]; then
+  echo "usage: $0 WORK TOP rtl|netlist CLOCKS RESETS LIBERTY BOXES RELEASED_RTL NEW_RTL"
+  exit 5
+fi
+work=$1 top=$2 golden=$3 clocks=$4 resets=$5 liberty=$6 boxes=$7 released=$8 new=$9
+here=$(cd "$(dirname "$0")" && pwd)
+synth_exe=${SYNTH_EXE:-gatesyn}
+equiv_exe=${EQUIV_EXE:-eqcheck}
+python=${PYTHON:-python3}
+strip="$python $here/../flow/strip_ports.py"
+case $golden in
+  rtl|netlist) ;;
+  *) echo "golden must be rtl or netlist, not $golden"; exit 5 ;;
+esac
+
+# The checker refuses paths through links and inputs in its own folder, so it runs in the
+# resolved folder with its inputs one folder below.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/golden" "$work/candidate" "$work/stages" "$work/synth" "$work/link"
+mkdir -p "$work/golden" "$work/candidate" "$work/synth" "$work/link"
+status=0
+
+# SYNTHESIS
+# The project's synthesis drops registers that nothing reads, which the released RTL still holds,
+# so a second run keeps each of them by name and the record must then show none removed.
+synthesize() {
+  local side=$1 sources=$2 keep=${SYNTH_KEEP_CELLS:-} pass dropped
+  local files=($sources)
+  for pass in 1 2; do
+    env SYNTH_TOP="$top" SYNTH_RTL="$sources" SYNTH_LIBERTY="$liberty" SYNTH_BLACKBOXES="$boxes" \
+      SYNTH_OUT_DIR="$work/synth/$side" SYNTH_INCLUDE_DIR="$(dirname "${files[0]}")" \
+      SYNTH_KEEP_CELLS="$keep" SYNTH_THREADS="${THREADS:-4}" \
+      "$synth_exe" "$here/synth.tcl" > "$work/synth/$side.log" 2>&1 \
+      || { tail -20 "$work/synth/$side.log"; return 1; }
+    dropped=$(awk -F'\t' '$2 != "kept" && $1 !~ /^#/ {print $1}' "$work/synth/$side/registers.tsv")
+    if [ -z "$dropped" ]; then
+      return 0
+    fi
+    keep="$keep $dropped"
+  done
+  echo "synthesis of the $side RTL still drops registers:"
+  echo "$dropped" | head -5
+  return 1
+}
+
+synthesize new "$new"
+if [ "$golden" = netlist ]; then
+  synthesize released "$released"
+fi
+
+# REFERENCE
+lib_args=()
+for lib in $liberty; do
+  lib_args+=(--lib "$lib")
+done
+box_args=()
+for box in $boxes; do
+  box_args+=(--blackbox "$box")
+done
+# shellcheck disable=SC2086
+"$synth_exe" ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+  -o "$work/golden/written.v" --findings "$work/golden/findings.txt" $released > "$work/reference.log" 2>&1
+mv "$work/golden/written.v.boxes" "$work/golden/boxes.v"
+
+# LINKS TO THE RTL
+# A synthesized side stands for its RTL only once it is proved equal to it at the ports from reset.
+link() {
+  local side=$1 sources=$2 result=0
+  echo "link, $side RTL to its netlist"
+  # shellcheck disable=SC2086
+  env EQUIVALENCE_WALL_S="${REGISTER_EQUIVALENCE_WALL_S:-300}" THREADS="${THREADS:-4}" \
+    "$here/equivalence.sh" "$work/link/$side" "$top" "$work/synth/$side/$top.v" "$work/synth/$side/stages" \
+    "$clocks" "$resets" "$liberty" "$boxes" $sources || result=$?
+  return $result
+}
+
+link new "$new" || status=1
+if [ "$golden" = netlist ]; then
+  link released "$released" || status=1
+fi
+
+# BOTH SIDES
+# Pads are read as buffers on both sides, as in the level's own proof, and the scan outputs go.
+if [ "$golden" = rtl ]; then
+  $strip "$work/golden/written.v" "$work/golden/$top.v" --top "$top" --pads-as sg13g2_buf_1
+  cp -r "$work/synth/new/stages" "$work/stages"
+  for stage in "$work"/stages/*.v; do
+    $strip "$stage" "$stage.pads" --top "$top" --pads-as sg13g2_buf_1 > /dev/null
+    mv "$stage.pads" "$stage"
+  done
+else
+  $strip "$work/synth/released/$top.v" "$work/golden/$top.v" --top "$top" --port scan_out --pads-as sg13g2_buf_1
+fi
+$strip "$work/synth/new/$top.v" "$work/candidate/$top.v" --top "$top" --port scan_out --pads-as sg13g2_buf_1
+
+# Against the RTL a register that resets to 1 pairs only as its complement, and the checker takes
+# that only where every clear comes plainly from one input or synchronizer. The kit muxes of the
+# clock mux and reset bypass wrappers block that, so each is read as its functional path (A0),
+# which test_mode at 0 selects; a mux whose select does not come from test_mode stops the run.
+if [ "$golden" = rtl ]; then
+  "$python" - "$work/candidate/$top.v" test_mode <<'EOF'
+import re
+import sys
+
+path, select_port = sys.argv[1], sys.argv[2]
+statements = open(path).read().split(";")
+pin = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+drivers = {}
+for statement in statements:
+    found = re.match(r"\s*sg13g2_buf_\d+\s+\S+\s*\((.*)\)\s*$", statement, re.S)
+    if found:
+        pins = dict(pin.findall(found.group(1)))
+        drivers[pins["X"]] = pins["A"]
+    found = re.match(r"\s*assign\s+(.+?)\s*=\s*(.+?)\s*$", statement, re.S)
+    if found:
+        drivers[found.group(1)] = found.group(2)
+
+def source(net):
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        net = drivers[net]
+    return net
+
+count = 0
+for index, statement in enumerate(statements):
+    found = re.match(r"(\s*)sg13g2_mux2_\d+\s+(\S+\.u_cell)\s*\((.*)\)\s*$", statement, re.S)
+    if not found:
+        continue
+    pins = dict(pin.findall(found.group(3)))
+    if source(pins["S"]) != select_port:
+        raise SystemExit(f"{found.group(2)}: select {pins['S']} comes from {source(pins['S'])}, not {select_port}")
+    statements[index] = f"{found.group(1)}sg13g2_buf_1 {found.group(2)} (.A({pins['A0']} ), .X({pins['X']} ))"
+    count += 1
+open(path, "w").write(";".join(statements))
+print(f"{path}: {count} muxes on {select_port} read as their functional path")
+EOF
+fi
+
+# JOB
+quoted() {
+  local items=() item
+  for item in $1; do
+    items+=("'$item'")
+  done
+  local IFS=,
+  echo "[${items[*]}]"
+}
+
+{
+  echo "input_paths:"
+  echo "  - ['golden/$top.v', 'golden/boxes.v']"
+  echo "  - ['candidate/$top.v', 'golden/boxes.v']"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
+  echo "liberty_files: $(quoted "$liberty")"
+  echo "registers: paired"
+  echo "mode: strict"
+  echo "clock_gates: as_enables"
+  if [ "$golden" = rtl ]; then
+    echo "coarse_cells: true"
+    echo "golden_x: free"
+    echo "polarity: either"
+    echo "controls: plain"
+  fi
+  echo "clock: $(quoted "$clocks")"
+  echo "constants: {scan_en: 0, test_mode: 0}"
+  # Several clocks meet at the top, and the pulse rule pairs every control register with one of
+  # its own. Glitches on clocks and resets go unchecked here.
+  echo "control_rule: off"
+  if [ "$golden" = rtl ]; then
+    echo "hints: ['stages']"
+  fi
+  echo "threads: ${THREADS:-4}"
+  echo "budget_wall_s: ${REGISTER_EQUIVALENCE_WALL_S:-300}"
+  echo "report_json: 'report.json'"
+  echo "trace_vcd: 'difference.vcd'"
+} > "$work/job.yaml"
+
+# PROOF
+cd "$work"
+proof=0
+"$equiv_exe" --config job.yaml > eqcheck.log 2>&1 || proof=$?
+grep -o "Verdict: .*" eqcheck.log | tail -1 || echo "no verdict, see $work/eqcheck.log"
+if [ $proof -ne 0 ]; then
+  "$python" - report.json "golden/$top.v" <<'EOF' || true
+import json
+import re
+import sys
+
+report = json.load(open(sys.argv[1]))
+
+# The reference names a register by its cell, so each is given with the wire on its output.
+outputs = dict(re.findall(r"\)\s*(_\d+_)\s*\((?:[^;]*?)\.Q\(\s*(\\?[^()]*?)\s*\)", open(sys.argv[2]).read()))
+
+def named(point):
+    cell = re.match(r"(_\d+_)", point)
+    if cell and cell.group(1) in outputs:
+        return f"{point} ({outputs[cell.group(1)].lstrip(chr(92))})"
+    return point
+
+print(report.get("why", ""))
+diagnosis = report.get("diagnosis") or {}
+for difference in (report.get("comparison") or {}).get("differences", []):
+    print(f"trace: {difference['golden']} differs in frame {difference.get('frames')}")
+for point in diagnosis.get("failing", []):
+    print(f"differs: {named(point['golden'])} / {point['candidate']}, values {point['values']}")
+for suspect in diagnosis.get("suspects", []):
+    print(f"suspect: {suspect['cell']} ({suspect['type']}) net {suspect['net']}")
+unmatched = diagnosis.get("unmatched", [])
+for entry in unmatched:
+    if entry["cause"] == "no partner":
+        print(f"no partner: {entry['design']} {named(entry['register'])}")
+dead = sum(entry["cause"] == "dead" for entry in unmatched)
+gates = sum(entry["cause"].startswith("gate") for entry in unmatched)
+print(f"also without partner: {dead} registers that no output reads, {gates} clock gates")
+for point in diagnosis.get("open", []):
+    print(f"open: {point['point']} ({point['reason']})")
+EOF
+  status=1
+fi
+exit $status
