@@ -23,3 +23,26 @@ unit-test:
 function-check:
 	signoff run signoff/giresun_rx.toml -j 12 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_giresun_rx
 	signoff run signoff/demod.toml --only lock,design --out $(SIGNOFF_OUT)/ci_demod
+
+# REGISTER EQUIVALENCE WITH RELEASE 1.0.1
+# Each level's new RTL against the released RTL, register by register, with clock gates read as
+# load enables. The chip's released side is its synthesized netlist, proved equal to its RTL.
+RELEASED_COMMIT = 43dbfd1
+REGISTER_EQUIVALENCE_BUILD ?= $(REPO)/build/register_equivalence
+RELEASED_FILES = $(shell git -C $(REPO) ls-tree --name-only $(RELEASED_COMMIT) rtl/)
+DEMOD_RELEASED_RTL = $(filter rtl/demod%.sv,$(RELEASED_FILES)) $(WRAPPERS)
+GIRESUN_RX_RELEASED_RTL = $(filter-out rtl/demod_%.sv,$(filter %.sv,$(RELEASED_FILES)))
+REGISTER_EQUIVALENCE_TOP_LIBS = $(STDCELL_SLOW) $(IO_SLOW) $(SRAM_SLOW)
+
+.PHONY: released-rtl register-equivalence-demod register-equivalence-giresun_rx
+released-rtl:
+	rm -rf $(REGISTER_EQUIVALENCE_BUILD)/released
+	mkdir -p $(REGISTER_EQUIVALENCE_BUILD)/released
+	git -C $(REPO) archive $(RELEASED_COMMIT) rtl | tar -x -C $(REGISTER_EQUIVALENCE_BUILD)/released
+
+register-equivalence-demod: released-rtl
+	$(call register_equivalence,$(REGISTER_EQUIVALENCE_BUILD)/demod,demod,rtl,$(DEMOD_CLOCKS),$(DEMOD_RESETS),$(DEMOD_SYNTH_LIBS),$(DEMOD_BOXES),$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/released/,$(DEMOD_RELEASED_RTL)),$(DEMOD_RTL),$(DEMOD_SDC),$(DEMOD_LEFS))
+
+# The partition is a box here, so the chip is synthesized without the partition's views.
+register-equivalence-giresun_rx: released-rtl
+	$(call register_equivalence,$(REGISTER_EQUIVALENCE_BUILD)/giresun_rx,giresun_rx,netlist,$(GIRESUN_RX_CLOCKS),$(GIRESUN_RX_RESETS),$(REGISTER_EQUIVALENCE_TOP_LIBS),$(GIRESUN_RX_BOXES),$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/released/,$(GIRESUN_RX_RELEASED_RTL)),$(GIRESUN_RX_RTL),$(GIRESUN_RX_SDC),$(CELL_LEFS) $(IO_LEFS))
