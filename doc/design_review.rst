@@ -331,6 +331,80 @@ taken into the release layout.
      - None yet: the trunk is to sit on the lane's centre line. The trial is not in the release layout.
      - not covered (review of run 35's fence)
 
+Review of the power plan
+------------------------
+
+The power job's plan (the Power section of the plan) was reviewed twice by fresh reviewers who
+had no part in it, each given the requirements and the changed plan. The first review, of the
+plan as the job was set, found P-1 to P-5. The second worked the six cases that the job names
+on the plan and on a first draft of the gated RTL, and found G-1 to G-5. It found no fault in
+scan shift and the change between ``func`` and ``shift`` with gates closed, in clock stops, in a
+reset asserted while a gate is closed, in the enables' timing (about 5.9 ns of logic left at the
+slow corner below the tree, and about +0.26 ns of hold at the fast corner), in the top's balance
+and the flat skew and insertion figures, or in a partition's time share. The draft's faults were
+carried into the plan's rules for the gated RTL, which is not written yet, and the draft was
+not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The chip catches 26 of 30 drawn mutants, exactly its bar. A gate enable stuck at 1 that only saves loads nothing reads changes no output, so no bench can catch it, and the sign-off command's proof may stay undecided on the chip.
+     - high
+     - Gates replace a bank's load enable, so that a stuck enable changes what the bank holds. The mutant check runs at both levels on the new RTL before it is frozen, and every survivor of the new logic is analysed against its line.
+     - the sign-off command's mutant check at both levels on the gated RTL (not run yet)
+   * - P-2
+     - With ``adc_clk`` stopped, the chip's scenario run would count each partition at its workload power (18.9 mW), while the partitions receive no samples.
+     - high
+     - The partition's scenario is run first, and the chip's run counts each partition at that run's power through a configuration written from the partition's report.
+     - ``make power-scenarios``, the scenario table of the power recovery record (run 39's build: partition 14.16 mW, chip 79.7 mW with ``adc_clk`` stopped)
+   * - P-3
+     - Before the clock tree a gate's clock pin and its registers' arrive together, so an enable seems to have the whole 7.5 ns. The tree below a gate takes several hundred picoseconds, more than either level's worst setup slack (+0.363 and +0.548 ns).
+     - high
+     - Enables come from registers through shallow logic, and they are judged after the clock tree at the slow corner, with hold at the fast corner.
+     - the worst enable path at the slow corner after the clock tree, at both levels (not run yet on the gated RTL)
+   * - P-4
+     - The partition's runs read 41.9 s on a quiet machine and 60 s in a loaded whole run, so a bound on the bench's time could not be held, and would push the gate toward a behavioural model.
+     - medium
+     - The runs are timed before and after with the bench timing script, on a quiet machine, in both of the sign-off command's builds, and the increase is recorded. The gate stays the kit's cell behind its wrapper.
+     - ``tests/bench/time_runs.sh`` on both sign-off builds; before: partition 29.8 s and chip 34.4 s of model time (the release RTL with the locked bench, load under 0.7); after: not run yet
+   * - P-5
+     - A power bound written as a goal in the sign-off configuration, and then listed as pending, would leave the whole runs open and fail the release bars.
+     - medium
+     - The power targets are the project's own, judged on the sign-off command's figures, and a miss is listed under a key of its own, as the placed cell count is.
+     - the targets table of the release record (release 1.1, not built yet)
+   * - G-1
+     - The draft's enables missed part of a register's load condition: a queue pop without a symbol event, a flush or context disable that clears flags, a read-data register that loads on a bus read. Each such register then kept an old value that the RTL had replaced.
+     - high
+     - A gate's enable is the register's whole load condition, every term under which the RTL assigned it, and the register assigns the same next value on every gated edge.
+     - ``make register-equivalence-demod`` and ``make register-equivalence-giresun_rx``, which prove each level's RTL equal to release 1.0.1's register by register with the gates read as load enables. They pass on release 1.0.1's RTL (46 s and 92 s on three threads), and fail on a scratch copy whose gate leaves out one term of a load condition (the event queue's write pointer without ``clear``, the register file's read data without the partition's return), while the same gate with the whole condition, or with an enable of next value differing from the present one, passes. Not run yet on the gated RTL
+   * - G-2
+     - The bin router's ``slot_names`` loads when its hold count reaches 1, 32 cycles after a commit, and the draft gated it on the commit.
+     - high
+     - The enable is the load condition itself.
+     - ``make register-equivalence-giresun_rx`` (not run yet), and the bench runs with router commits
+   * - G-3
+     - Registers that copy another register every cycle (the register file's read data and its pin register) were gated on their source's enable, so each took the source's old value.
+     - medium
+     - A copy is gated on its next value differing from its present one, which needs no new register. A source enable delayed by one cycle would add a register that the register-for-register proof cannot pair.
+     - ``make register-equivalence-giresun_rx`` (not run yet)
+   * - G-4
+     - The CCK correlator's level 1 to level 3 banks have no load enable, and gating them on a chip strobe left the gate open in 66% of the cycles.
+     - low
+     - They are gated on a change of their next value, which they show in under 1% of the cycles, or stay ungated.
+     - ``make register-equivalence-demod`` (not run yet), and the partition's power by bank
+   * - G-5
+     - The top's clock trunk script sorted the gates by height alone, so a group of up to eight could take gates from both columns and hang on a branch far from some of them.
+     - low
+     - The gates are grouped by side of the core's middle before they are sorted, and each group hangs on the nearest branch of its own side. Release 1.0.1's seven gates all lie west, so its groups do not change.
+     - the chip's clock tree stage and the own ``clock_skew`` check on the gated layout (not run yet)
+
 Mutants argued unreachable
 --------------------------
 

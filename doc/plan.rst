@@ -362,3 +362,121 @@ Crossings
 IR drop
   The 3% per rail is split as 1.0% inside a partition and 2.0% at the top,
   because the drops of the two levels add.
+
+Power
+-----
+
+Release 1.0.1 draws 120.3 mW on the workload run, by the sign-off command's
+power check at the typical corner (run 39). The four partitions take 18.9 mW
+each and the top's own logic 44.7 mW. Registers draw 58% of the chip, and
+registers with the clock trees 80%, although most registers change in under 5%
+of the cycles. Our own targets are at most 15.5 mW for a partition, 38 mW for
+the top's own logic and 100 mW for the chip, on the same run and check. The
+breakdown that this plan ranks is in the power recovery record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Clock tree
+     - Combinational
+     - SRAMs
+   * - Partition (18.9 mW)
+     - 10.9
+     - 4.4
+     - 1.9
+     - 1.8
+   * - Top's own logic (44.7 mW)
+     - 26.0
+     - 9.2
+     - 9.3
+     - 0.2
+
+A register on a free-running ``core_clk`` costs about 5 uW at the typical
+corner whether or not it loads a new value, and the tree leaves that clock it
+cost 1 to 2 uW more. Behind a gate that is mostly closed, the same register
+costs under 1 uW, and the tree below the gate stops with it. We therefore put
+clock gates in front of the register banks that run on ``core_clk`` every
+cycle but change rarely.
+
+Clock gates
+  Every gate is the kit's latch-based gate cell behind the ``clock_gate``
+  wrapper. Its test input is the level's ``scan_en``, so in ``shift`` every
+  gate is open and every register shifts. In capture (``test_mode`` high,
+  ``scan_en`` low) the gates follow their functional enables.
+
+  A gate takes over a bank's load enable. Its enable is the register's whole
+  load condition, every term under which the RTL assigned it, synchronous
+  clears, flushes and bus reads included, and the register then assigns the
+  same next value on every gated edge. Each register therefore holds the
+  value that it held in release 1.0.1 in every cycle, which a proof checks
+  register by register with the gates read as load enables. A stuck enable
+  changes what the bank holds, which the testbench can see.
+
+  A register that loaded every cycle but rarely changes (a copy of a register
+  written by the bus, a table's inverse, a level of the CCK correlator) is
+  gated on its next value differing from its present one. A copy gated on its
+  source's enable would take the source's old value, and a delayed enable
+  would add a register that the proof cannot pair.
+
+  A gate is worth about two registers of power, so banks under about eight
+  bits join a neighbour with the same enable or stay ungated. Synchronizer
+  stages, the clock monitors and everything on ``adc_clk``, ``host_clk`` and
+  ``spi_clk`` stay ungated.
+
+Partition
+  The banks that run every cycle and change rarely hold about 1,200 of the
+  partition's 3,560 registers. The symbol-rate back end (the record builder,
+  the state update and the event queue) loads only on a symbol event or a
+  flush, and the register file only on a bus access or a counted event. The
+  CCK correlator's later levels load every cycle but change in under 1% of
+  them, so they are gated on a change of their next value. The estimate is about
+  4.5 mW of registers and about 1 mW of tree, which brings a partition near
+  13.5 mW. The chip-rate banks of four entries, one per context, keep the
+  gate of each entry, so a gated entry holds its context while another is
+  served.
+
+Top
+  About 1,450 of the top's 4,700 registers change rarely: the SPI register
+  file and its status snapshots, the bin router's tables, which change only on
+  a bus write or a commit, and the record FIFOs' write-side state. The
+  estimate is about 6.5 mW of registers and 2.5 mW of tree, which brings the
+  top's own logic near 36 mW. The channelizer's delay line (720 registers,
+  4 mW) shifts at the sample rate and stays as it is.
+
+SRAMs and datapaths
+  A disabled SRAM already draws almost nothing (the state RAM takes 0.004 mW
+  on the workload), and the samples RAM is written by every sample, so no
+  SRAM enable changes. The gated registers hold their outputs, so the logic
+  behind them sees no more transitions than before, and no wide datapath is
+  isolated beyond that.
+
+Clock trees
+  In the partition the tree builder builds a subtree below each gate, as it
+  does for the chip-rate banks. At the top the gates hang on trunk buffers of
+  their own, up to eight a buffer, and the balance step delays each gate's
+  clock pin to the target, as for the channelizer's gates. The skew and
+  insertion limits and the routed balance stay as above.
+
+Enable timing
+  A gate's clock pin is earlier than its registers' clock pins by the tree
+  below it, several hundred picoseconds at the slow corner, so the enable has
+  that much less than a cycle. Enables therefore come from registers or
+  shallow logic, and they are judged after the clock tree, where that tree
+  exists, and never on ideal clocks. The flow's repair after the tree sees
+  the gating check like any other setup path, and hold is checked at the fast
+  corner.
+
+Resets and clock stops
+  Every gated register keeps its asynchronous reset, which acts with the gate
+  closed, and every enable comes from logic that is itself reset. No gate is
+  on a clock that stops, so a stop of ``adc_clk`` or ``host_clk`` changes
+  nothing here.
+
+Scenarios
+  Beside the workload, power is measured on two windows of the bench's runs:
+  the band quiet (the workload run after its last packet, 650 to 660 us) and
+  ``adc_clk`` stopped (the ``adc_stop`` run, 107 to 115 us). Each scenario is
+  run on the partition first, and the chip's run counts each partition at that
+  run's power (``make power-scenarios``).
