@@ -239,3 +239,22 @@ sign-off, and the following were not checked:
   the datapaths.
 - Two ties with no load in the partition, and 16 ties at the top that hold only an antenna diode,
   reach no unit with their diodes (0.001 uW at most).
+
+Bench timing before the change
+------------------------------
+
+The bench timing script timed each run of the sign-off command's own bench builds of both
+levels (``signoff run ... --only bench`` on commit 5b7a6d6, whose RTL is release 1.0.1's, with
+the locked bench), one run after another on an otherwise idle machine (load 0.0 to 0.7)::
+
+    TIME_BINARY=build/signoff/bench_before_demod/bench/obj/bench tests/bench/time_runs.sh build/bench_before/demod
+    TIME_BINARY=build/signoff/bench_before_giresun_rx/bench/obj/bench tests/bench/time_runs.sh build/bench_before/giresun_rx
+
+.. csv-table::
+   :header: "Build", "Model time (s)", "Wall time (s)", "Longest run"
+
+   partition, 29.774, 29.840, "``adc_stop``, 4.768 s"
+   chip, 34.352, 34.428, "``adc_stop``, 5.131 s"
+
+Both are under the 40 s that the sign-off command asks of all runs together. The figures after
+the change have not been taken, because the gated RTL is not built yet.
