@@ -103,6 +103,7 @@ module demod (
   demod_registers u_registers (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .reg_write        (bus_write),
     .reg_read         (bus_read),
     .reg_address      (bus_address),
@@ -160,6 +161,7 @@ module demod (
   demod_back u_back (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .symbol_valid     (symbol_valid),
     .symbol_context   (symbol_context),
     .symbol_bits      (symbol_bits),
@@ -182,15 +184,47 @@ module demod (
   );
 
   // EAST AND WEST OUTPUT PIN REGISTERS
+  // The data registers are clocked only when their word changes. Each gate
+  // also opens while rst_n is low, so that a simulation that starts in reset
+  // resets them at a clock edge.
+
+  logic rdata_clk;
+  logic out_word_clk;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_rdata <= 16'd0;
       out_valid <= 1'b0;
-      out_word <= 32'd0;
+    end else begin
+      out_valid <= chunk_valid;
+    end
+  end
+
+  clock_gate u_rdata_gate (
+    .clk         (core_clk),
+    .enable      (read_data != reg_rdata || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 16'd0;
     end else begin
       reg_rdata <= read_data;
-      out_valid <= chunk_valid;
+    end
+  end
+
+  clock_gate u_out_word_gate (
+    .clk         (core_clk),
+    .enable      (chunk_word != out_word || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_word_clk)
+  );
+
+  always_ff @(posedge out_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_word <= 32'd0;
+    end else begin
       out_word <= chunk_word;
     end
   end

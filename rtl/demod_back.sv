@@ -2,6 +2,7 @@
 module demod_back (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        symbol_valid,
   input  logic [1:0]  symbol_context,
   input  logic [7:0]  symbol_bits,
@@ -42,6 +43,7 @@ module demod_back (
   demod_back_queue u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (flush),
     .push       (push),
     .push_event ({symbol_context, push_code, symbol_bits}),
@@ -90,16 +92,33 @@ module demod_back (
   );
 
   // The access leaves no time for logic, so the read data is registered at
-  // the RAM pins, and word 0 waits one more cycle for word 1.
+  // the RAM pins, and word 0 waits one more cycle for word 1. Only the
+  // held word is gated, on a change, since the pin register has no time
+  // for a compare. Each gate here also opens while rst_n is low, so that a
+  // simulation that starts in reset resets the bank at a clock edge.
   logic [31:0] ram_word;
   logic [31:0] held_word;
+  logic        held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_word <= 32'd0;
-      held_word <= 32'd0;
     end else begin
       ram_word <= read_data;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (ram_word != held_word || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_word <= 32'd0;
+    end else begin
       held_word <= ram_word;
     end
   end
@@ -129,8 +148,18 @@ module demod_back (
   assign write_second = commit_second && commit_live;
 
   // The bit count goes back to one-hot here, so that its selects in the
-  // update need no decoder.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // update need no decoder. The bank keeps its load condition, so that its
+  // gate's opening in reset loads nothing.
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (pop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_context <= 2'd0;
       event_count <= 4'd0;
@@ -189,6 +218,7 @@ module demod_back (
   demod_back_update u_update (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .load_length         (event_waiting),
     .load_first          (event_ready),
     .load_second         (update_ready),
@@ -320,6 +350,8 @@ module demod_back (
   logic [1:0]  pipeline_count;
   logic [23:0] pipeline_bytes;
   logic [31:0] pipeline_word;
+  logic [31:0] chunk_next;
+  logic        chunk_clk;
 
   assign pending_status = status[pending_context];
   assign pending_word = {2'b00, pending_context, 2'd2, 2'd1,
@@ -354,14 +386,28 @@ module demod_back (
   end
 
   assign pipeline_word = {2'b00, commit_context, pipeline_kind, pipeline_count, pipeline_bytes};
+  assign chunk_next = pipeline_chunk ? pipeline_word : pending_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_valid <= 1'b0;
-      chunk_word <= 32'd0;
     end else begin
       chunk_valid <= emit_pipeline || pending_pick != 4'd0;
-      chunk_word <= pipeline_chunk ? pipeline_word : pending_word;
+    end
+  end
+
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_next != chunk_word || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_word <= 32'd0;
+    end else begin
+      chunk_word <= chunk_next;
     end
   end
 

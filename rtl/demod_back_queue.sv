@@ -2,6 +2,7 @@
 module demod_back_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        push,
   input  logic [11:0] push_event,
@@ -23,15 +24,35 @@ module demod_back_queue (
   assign ready = fill != 3'd0;
   assign head_event = entries[read_pointer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        entries[index] <= 12'd0;
+  // ENTRIES
+  // One gate an entry, also open while rst_n is low so that a simulation
+  // that starts in reset resets the entries at a clock edge. Each entry keeps
+  // its load condition, so that the gate's opening in reset loads nothing.
+
+  logic [3:0] entry_clk;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic load;
+
+    assign load = accept && write_pointer == 2'(entry);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        entries[entry] <= 12'd0;
+      end else if (load) begin
+        entries[entry] <= push_event;
       end
-    end else if (accept) begin
-      entries[write_pointer] <= push_event;
     end
   end
+
+  // POINTERS
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

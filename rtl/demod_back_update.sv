@@ -2,6 +2,7 @@
 module demod_back_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load_length,         // word 0 at the pin register
   input  logic        load_first,          // the event reaches the first stage
   input  logic        load_second,
@@ -170,7 +171,20 @@ module demod_back_update (
   assign length_field = state_word[31:16];
   assign product = {length_field, 3'd0} + {3'd0, length_field, 1'b0} + {4'd0, length_field};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each stage has its own gate, also open while rst_n is low so that a
+  // simulation that starts in reset resets the stage at a clock edge. The
+  // stages keep their load conditions, so that the gates' opening in reset
+  // loads nothing.
+  logic length_clk;
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (load_length || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_product <= 17'd0;
     end else if (load_length) begin
@@ -194,8 +208,16 @@ module demod_back_update (
   logic        first_crc_good;
   logic        first_last_byte;
   logic        first_chunk_full;
+  logic        first_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (load_first || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_context <= 2'd0;
       first_phase <= SEARCH;
@@ -354,7 +376,16 @@ module demod_back_update (
 
   // SECOND STAGE
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic second_clk;
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load_second || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_context <= 2'd0;
       commit_shift_word <= 32'd0;

@@ -304,6 +304,7 @@ module demod_front (
   demod_front_cck u_cck (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .flush          (flush),
     .ready          (cck_ready),
     .ready_context  (cck_context),
@@ -357,6 +358,7 @@ module demod_front (
   demod_front_cordic u_cordic (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .flush            (flush),
     .barker_ready     (barker_ready),
     .barker_context   (barker_context),

@@ -2,6 +2,7 @@
 module demod_front_cck (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             flush,
   input  logic             ready,             // a CCK symbol waits
   input  logic [1:0]       ready_context,
@@ -135,21 +136,40 @@ module demod_front_cck (
     end
   end
 
+  // The later levels and the running best are clocked only when they load a
+  // new value. Each gate also opens while rst_n is low, so that a simulation
+  // that starts in reset resets them at a clock edge, and a bank with a load
+  // condition keeps it, so that the gate's opening in reset loads nothing.
   logic             level2_valid;
   logic             level2_first;
   logic             level2_last;
   logic [3:0]       level2_phases;
   logic [3:0][19:0] level2_outcomes;
+  logic             level2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level2_valid <= 1'b0;
+    end else begin
+      level2_valid <= level1_valid && !flush;
+    end
+  end
+
+  clock_gate u_level2_gate (
+    .clk         (clk),
+    .enable      ({level1_first, level1_last, level1_phases, outcomes}
+                  != {level2_first, level2_last, level2_phases, level2_outcomes} || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (level2_clk)
+  );
+
+  always_ff @(posedge level2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       level2_first <= 1'b0;
       level2_last <= 1'b0;
       level2_phases <= 4'd0;
       level2_outcomes <= '0;
     end else begin
-      level2_valid <= level1_valid && !flush;
       level2_first <= level1_first;
       level2_last <= level1_last;
       level2_phases <= level1_phases;
@@ -186,17 +206,32 @@ module demod_front_cck (
   logic [3:0]       level3_phases;
   logic [3:0][19:0] level3_outcomes;
   logic [3:0][8:0]  level3_metrics;
+  logic             level3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level3_valid <= 1'b0;
+    end else begin
+      level3_valid <= level2_valid && !flush;
+    end
+  end
+
+  clock_gate u_level3_gate (
+    .clk         (clk),
+    .enable      ({level2_first, level2_last, level2_phases, level2_outcomes, metrics}
+                  != {level3_first, level3_last, level3_phases, level3_outcomes, level3_metrics} || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (level3_clk)
+  );
+
+  always_ff @(posedge level3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       level3_first <= 1'b0;
       level3_last <= 1'b0;
       level3_phases <= 4'd0;
       level3_outcomes <= '0;
       level3_metrics <= '0;
     end else begin
-      level3_valid <= level2_valid && !flush;
       level3_first <= level2_first;
       level3_last <= level2_last;
       level3_phases <= level2_phases;
@@ -246,7 +281,16 @@ module demod_front_cck (
 
   assign better = level3_first || (wins & beats_best) != 4'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      ((level3_valid && better) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_metric <= 9'd0;
       result_total <= 20'd0;
@@ -262,6 +306,29 @@ module demod_front_cck (
   // The buffer half is also held one-hot, so that the chip select at the
   // buffer needs no decoder on the issue path.
 
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_held <= 2'd0;
+      half_held <= 1'b0;
+      mode_held <= 3'd0;
+      entry_held <= 8'd1;
+    end else if (take) begin
+      context_held <= ready_context;
+      half_held <= ready_half;
+      mode_held <= ready_mode;
+      entry_held <= 8'd1 << {ready_half, ready_context};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -269,10 +336,6 @@ module demod_front_cck (
       owed <= 1'b0;
       copy_owed <= 1'b0;
       candidate <= 4'd0;
-      context_held <= 2'd0;
-      half_held <= 1'b0;
-      mode_held <= 3'd0;
-      entry_held <= 8'd1;
     end else if (flush) begin
       running <= 1'b0;
       issuing <= 1'b0;
@@ -284,10 +347,6 @@ module demod_front_cck (
         running <= 1'b1;
         issuing <= 1'b1;
         candidate <= 4'd0;
-        context_held <= ready_context;
-        half_held <= ready_half;
-        mode_held <= ready_mode;
-        entry_held <= 8'd1 << {ready_half, ready_context};
       end else if (running && issuing) begin
         candidate <= candidate + 4'd1;
         if (last_issue) begin

@@ -93,32 +93,50 @@ module demod_front_cck_timing (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (flush) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (busy && steps == 3'd6) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // The sums and the decision's fields are clocked only while they load or
+  // sum. The gate also opens while rst_n is low, so that a simulation that
+  // starts in reset resets them at a clock edge, and the bank keeps its load
+  // condition, so that the gate's opening in reset loads nothing.
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      ((!flush && (start || busy)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       negative_i <= 1'b0;
       negative_q <= 1'b0;
       held_context <= 2'd0;
       held_half <= 1'b0;
       steps <= 3'd0;
-      busy <= 1'b0;
       sum_i <= 10'd0;
       sum_q <= 10'd0;
-    end else if (flush) begin
-      busy <= 1'b0;
     end else if (start) begin
       negative_i <= start_signs[1];
       negative_q <= start_signs[0];
       held_context <= start_context;
       held_half <= start_half;
       steps <= 3'd0;
-      busy <= 1'b1;
       sum_i <= 10'd0;
       sum_q <= 10'd0;
-    end else if (busy) begin
+    end else if (busy && !flush) begin
       sum_i <= sum_i + 10'($signed(late[15:8])) - 10'($signed(early[15:8]));
       sum_q <= sum_q + 10'($signed(late[7:0])) - 10'($signed(early[7:0]));
       steps <= steps + 3'd1;
-      if (steps == 3'd6) begin
-        busy <= 1'b0;
-      end
     end
   end
 

@@ -2,6 +2,7 @@
 module demod_front_cordic (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        barker_ready,     // Barker sums go first: the back end's mode write waits on them
   input  logic [1:0]  barker_context,
@@ -75,48 +76,88 @@ module demod_front_cordic (
   assign shifted_y = y >>> step;
   assign upper = !y[13];
 
+  // CONTROL
+
+  logic take;
+
+  assign take = barker_take || cck_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      step <= 4'd0;
-      x <= 14'sd0;
-      y <= 14'sd0;
-      angle <= 12'd0;
-      context_held <= 2'd0;
-      mode_held <= 3'd0;
-      cck_held <= 1'b0;
-      phases_held <= 6'd0;
       result_valid <= 1'b0;
     end else if (flush) begin
       busy <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       result_valid <= busy && step == 4'd9;
-      if (barker_take || cck_take) begin
+      if (take) begin
         busy <= 1'b1;
-        step <= 4'd0;
-        x <= load_x[13] ? ~load_x : load_x;
-        y <= load_x[13] ? ~load_y : load_y;
-        angle <= load_x[13] ? 12'd2048 : 12'd0;
-        context_held <= barker_take ? barker_context : cck_context;
-        mode_held <= barker_take ? barker_mode : cck_mode;
-        cck_held <= cck_take;
-        phases_held <= cck_phases;
-      end else if (busy) begin
-        if (upper) begin
-          x <= x + shifted_y;
-          y <= y - shifted_x;
-          angle <= angle + arc;
-        end else begin
-          x <= x - shifted_y;
-          y <= y + shifted_x;
-          angle <= angle - arc;
-        end
-        step <= step + 4'd1;
-        if (step == 4'd9) begin
-          busy <= 1'b0;
-        end
+      end else if (busy && step == 4'd9) begin
+        busy <= 1'b0;
       end
+    end
+  end
+
+  // HELD FIELDS AND ROTATION
+  // Each bank is clocked only when it loads. Its gate also opens while rst_n
+  // is low, so that a simulation that starts in reset resets it at a clock
+  // edge, and it keeps its load condition, so that the gate's opening in
+  // reset loads nothing.
+
+  logic held_clk;
+  logic rotation_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_held <= 2'd0;
+      mode_held <= 3'd0;
+      cck_held <= 1'b0;
+      phases_held <= 6'd0;
+    end else if (take) begin
+      context_held <= barker_take ? barker_context : cck_context;
+      mode_held <= barker_take ? barker_mode : cck_mode;
+      cck_held <= cck_take;
+      phases_held <= cck_phases;
+    end
+  end
+
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      ((!flush && (take || busy)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 4'd0;
+      x <= 14'sd0;
+      y <= 14'sd0;
+      angle <= 12'd0;
+    end else if (take) begin
+      step <= 4'd0;
+      x <= load_x[13] ? ~load_x : load_x;
+      y <= load_x[13] ? ~load_y : load_y;
+      angle <= load_x[13] ? 12'd2048 : 12'd0;
+    end else if (busy && !flush) begin
+      if (upper) begin
+        x <= x + shifted_y;
+        y <= y - shifted_x;
+        angle <= angle + arc;
+      end else begin
+        x <= x - shifted_y;
+        y <= y + shifted_x;
+        angle <= angle - arc;
+      end
+      step <= step + 4'd1;
     end
   end
 

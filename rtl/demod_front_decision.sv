@@ -125,10 +125,41 @@ module demod_front_decision (
   logic [11:0] stage2_change;
   logic        stage2_faint;
   state_t      stage2_state;
+  logic        result_faint;
+  logic        stage2_clk;
+
+  assign result_faint = (result_mode == SEARCH) && ({5'd0, result_magnitude} < {agc_target, 3'b000});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= result_valid && !flush;
+    end
+  end
+
+  // The stage follows the CORDIC's outputs but is clocked only when they
+  // change. The state's previous phase is never read here, since the
+  // derotated phase replaces it, so a change in it alone leaves the stage
+  // closed. The gate also opens while rst_n is low, so that a simulation that
+  // starts in reset resets the stage at a clock edge.
+  logic stage2_change_due;
+
+  assign stage2_change_due = {result_context, result_mode, result_cck, result_phases, derotated, change, result_faint,
+                              early.nco, early.frequency, early.odd, early.count, early.faint, early.referenced}
+                             != {stage2_context, stage2_mode, stage2_cck, stage2_phases, stage2_derotated,
+                                 stage2_change, stage2_faint, stage2_state.nco, stage2_state.frequency,
+                                 stage2_state.odd, stage2_state.count, stage2_state.faint, stage2_state.referenced};
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_change_due || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_context <= 2'd0;
       stage2_mode <= 3'd0;
       stage2_cck <= 1'b0;
@@ -138,14 +169,13 @@ module demod_front_decision (
       stage2_faint <= 1'b0;
       stage2_state <= '0;
     end else begin
-      stage2_valid <= result_valid && !flush;
       stage2_context <= result_context;
       stage2_mode <= result_mode;
       stage2_cck <= result_cck;
       stage2_phases <= result_phases;
       stage2_derotated <= derotated;
       stage2_change <= change;
-      stage2_faint <= (result_mode == SEARCH) && ({5'd0, result_magnitude} < {agc_target, 3'b000});
+      stage2_faint <= result_faint;
       stage2_state <= early;
     end
   end
@@ -245,15 +275,32 @@ module demod_front_decision (
   // OUTPUT
 
   logic output_valid;
+  logic output_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
+    end else begin
+      output_valid <= stage2_valid && !flush && emit && locked[stage2_context];
+    end
+  end
+
+  // Bit 0 of the count is never read, since the back end codes a count of
+  // one as zero, so a change in it alone leaves the register closed.
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      ({stage2_context, bits, count[3:1]} != {symbol_context, symbol_bits, symbol_bit_count[3:1]}
+                  || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_context <= 2'd0;
       symbol_bits <= 8'd0;
       symbol_bit_count <= 4'd0;
     end else begin
-      output_valid <= stage2_valid && !flush && emit && locked[stage2_context];
       symbol_context <= stage2_context;
       symbol_bits <= bits;
       symbol_bit_count <= count;

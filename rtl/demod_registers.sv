@@ -2,6 +2,7 @@
 module demod_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic [7:0]  reg_address,
@@ -38,24 +39,50 @@ module demod_registers (
   assign index = reg_address[3:0];
 
   // CONFIGURATION
+  // Each gate also opens while rst_n is low. A simulation that starts with
+  // rst_n already low sees no falling edge, so the reset reaches a gated
+  // register only at a clock edge. The register keeps its load condition,
+  // so that the gate's opening in reset loads nothing.
 
   logic [5:0] config_bits;
+  logic       detect_clk;
+  logic       agc_target_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_bits <= 6'h3F;
+    end else if (reg_write && index == CONFIG) begin
+      config_bits <= reg_wdata[5:0];
+    end
+  end
+
+  clock_gate u_detect_gate (
+    .clk         (clk),
+    .enable      ((reg_write && index == DETECT) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
+    if (!rst_n) begin
       detect_threshold <= DETECT_RESET;
+    end else if (reg_write && index == DETECT) begin
+      detect_threshold <= reg_wdata;
+    end
+  end
+
+  clock_gate u_agc_target_gate (
+    .clk         (clk),
+    .enable      ((reg_write && index == AGC_TARGET) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (agc_target_clk)
+  );
+
+  always_ff @(posedge agc_target_clk or negedge rst_n) begin
+    if (!rst_n) begin
       agc_target <= AGC_TARGET_RESET;
-    end else if (reg_write) begin
-      if (index == CONFIG) begin
-        config_bits <= reg_wdata[5:0];
-      end
-      if (index == DETECT) begin
-        detect_threshold <= reg_wdata;
-      end
-      if (index == AGC_TARGET) begin
-        agc_target <= reg_wdata;
-      end
+    end else if (reg_write && index == AGC_TARGET) begin
+      agc_target <= reg_wdata;
     end
   end
 
@@ -68,22 +95,52 @@ module demod_registers (
   logic [15:0] headers;
   logic [15:0] crc_fails;
   logic [15:0] events_dropped;
+  logic        headers_clk;
+  logic        crc_fails_clk;
+  logic        events_dropped_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_headers_gate (
+    .clk         (clk),
+    .enable      (header_pass || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (headers_clk)
+  );
+
+  always_ff @(posedge headers_clk or negedge rst_n) begin
     if (!rst_n) begin
       headers <= 16'd0;
+    end else if (header_pass) begin
+      headers <= headers + 16'd1;
+    end
+  end
+
+  clock_gate u_crc_fails_gate (
+    .clk         (clk),
+    .enable      (header_fail || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (crc_fails_clk)
+  );
+
+  always_ff @(posedge crc_fails_clk or negedge rst_n) begin
+    if (!rst_n) begin
       crc_fails <= 16'd0;
+    end else if (header_fail) begin
+      crc_fails <= crc_fails + 16'd1;
+    end
+  end
+
+  clock_gate u_events_dropped_gate (
+    .clk         (clk),
+    .enable      ((event_dropped && events_dropped != 16'hFFFF) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (events_dropped_clk)
+  );
+
+  always_ff @(posedge events_dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
       events_dropped <= 16'd0;
-    end else begin
-      if (header_pass) begin
-        headers <= headers + 16'd1;
-      end
-      if (header_fail) begin
-        crc_fails <= crc_fails + 16'd1;
-      end
-      if (event_dropped && events_dropped != 16'hFFFF) begin
-        events_dropped <= events_dropped + 16'd1;
-      end
+    end else if (event_dropped && events_dropped != 16'hFFFF) begin
+      events_dropped <= events_dropped + 16'd1;
     end
   end
 
@@ -104,7 +161,16 @@ module demod_registers (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reg_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 16'd0;
     end else if (reg_read) begin

@@ -34,6 +34,7 @@ module demod_back_tb;
   demod_back dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .symbol_valid     (symbol_valid),
     .symbol_context   (symbol_context),
     .symbol_bits      (symbol_bits),

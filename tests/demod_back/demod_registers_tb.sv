@@ -28,6 +28,7 @@ module demod_registers_tb;
   demod_registers dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .reg_write        (reg_write),
     .reg_read         (reg_read),
     .reg_address      (reg_address),

@@ -19,11 +19,11 @@ done
 verilator $flags --x-assign unique --x-initial unique \
   --top-module demod_back_tb -Mdir "$build/obj" -o demod_back_tb \
   -f tests/kit_models.f \
-  rtl/sram_2p_256x32.sv rtl/demod_back_queue.sv rtl/demod_back_update.sv rtl/demod_back.sv \
+  rtl/sram_2p_256x32.sv rtl/clock_gate.sv rtl/demod_back_queue.sv rtl/demod_back_update.sv rtl/demod_back.sv \
   tests/demod_back/demod_back_tb.sv
 
 verilator $flags --top-module demod_registers_tb -Mdir "$build/obj_registers" -o demod_registers_tb \
-  rtl/demod_registers.sv tests/demod_back/demod_registers_tb.sv
+  -f tests/kit_models.f rtl/clock_gate.sv rtl/demod_registers.sv tests/demod_back/demod_registers_tb.sv
 
 verilator $flags --x-assign unique --x-initial unique \
   --top-module demod_tb -Mdir "$build/obj_partition" -o demod_tb \
