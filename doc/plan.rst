@@ -406,19 +406,26 @@ Clock gates
   gate is open and every register shifts. In capture (``test_mode`` high,
   ``scan_en`` low) the gates follow their functional enables.
 
-  A gate takes over a bank's load enable. Its enable is the register's whole
-  load condition, every term under which the RTL assigned it, synchronous
-  clears, flushes and bus reads included, and the register then assigns the
-  same next value on every gated edge. Each register therefore holds the
-  value that it held in release 1.0.1 in every cycle, which a proof checks
-  register by register with the gates read as load enables. A stuck enable
-  changes what the bank holds, which the testbench can see.
+  A gate's enable is the bank's whole load condition, every term under which
+  the RTL assigns it, synchronous clears, flushes and bus reads included. The
+  gate also opens while the level's reset is asserted, because a simulation
+  that starts with the reset already low sees no falling edge, and a closed
+  gate would then keep the bank from its reset. The register keeps its load
+  condition as well, so that the gate's opening in reset loads nothing. Each
+  register therefore holds the value that it held in release 1.0.1 in every
+  cycle, which a proof checks register by register with the gates read as
+  load enables. An enable stuck low changes what the bank holds, which the
+  testbench can see. An enable stuck high changes only the power, so its
+  mutant survives the testbench.
 
   A register that loaded every cycle but rarely changes (a copy of a register
   written by the bus, a table's inverse, a level of the CCK correlator) is
   gated on its next value differing from its present one. A copy gated on its
   source's enable would take the source's old value, and a delayed enable
-  would add a register that the proof cannot pair.
+  would add a register that the proof cannot pair. Bits that nothing reads
+  (the decision stage's previous phase and bit 0 of its bit count) are left
+  out of the comparison, since otherwise the gate alone would read them and
+  they would no longer pair with the release's unread registers.
 
   A gate is worth about two registers of power, so banks under about eight
   bits join a neighbour with the same enable or stay ungated. Synchronizer
@@ -470,7 +477,9 @@ Enable timing
 
 Resets and clock stops
   Every gated register keeps its asynchronous reset, which acts with the gate
-  closed, and every enable comes from logic that is itself reset. No gate is
+  closed, and every enable comes from logic that is itself reset. The reset
+  term of each enable comes from the level's reset register, whose release
+  is timed, so it adds one timed path to each gate. No gate is
   on a clock that stops, so a stop of ``adc_clk`` or ``host_clk`` changes
   nothing here.
 
