@@ -86,6 +86,17 @@ own-check-%:
 	  tail -1 $(OWN_CHECKS_DIR)/$*.txt; \
 	  tail -1 $(OWN_CHECKS_DIR)/$*.txt | grep -q "PASS$$" && [ $$status -eq 0 ]
 
+# PARTITION CLOCK EXCESS
+# A measurement for the flow's ECO_PARTITION_EXCESS, not an own check: each partition instance's
+# flat insertion, from its core_clk pin to the mean of its flip-flops, on each corner's own
+# extraction, against its view's insertion at the pin's slew.
+.PHONY: partition-excess
+partition-excess: handoff-spef demod-views
+	mkdir -p $(OWN_CHECKS_DIR)
+	$(PYTHON) scripts/partition_excess.py $(own_levels) --corners $(OWN_CORNERS) --modes func --views $(VIEWS) \
+	  --work $(OWN_CHECKS_DIR)/partition_excess > $(OWN_CHECKS_DIR)/partition_excess.txt 2>&1; \
+	  status=$$?; cat $(OWN_CHECKS_DIR)/partition_excess.txt; exit $$status
+
 # BAD INPUTS
 # Each check is given a bad input, derived from this build's netlists or from the fixtures, and
 # must fail on it.
