@@ -20,12 +20,13 @@ ECO_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.03
 # Before the repair the chip's clock branches are balanced again on the routed extraction. The
-# partition's slow view is written from its extraction at unit capacitance, while sign-off and the
-# flat check scale the slow corner's by 1.12, so the flat check finds 1.294 ns from a partition's
-# pin to the mean of its registers, against the view's 1.118 ns (run 31). The balance adds the
-# difference.
+# partition's views are written from its extraction at unit capacitance, while sign-off and the
+# flat check take each corner's own, so the flat insertion from a partition's core_clk pin to the
+# mean of its flip-flops exceeds the slow view's by 0.190 ns on the mean of the four instances
+# (1.196 to 1.210 ns against 1.008 to 1.011 ns, make partition-excess on run 41; 0.176 ns on
+# run 31). The balance adds that excess. The fast corner's (0.086 ns) is not balanced.
 ECO_CLOCK_TCL = $(FLOW)/giresun_rx/routed_clock.tcl
-ECO_PARTITION_EXCESS = 0.176
+ECO_PARTITION_EXCESS = 0.190
 
 # The partition ends with its final stage.
 DEMOD_FINAL = $(BUILD)/demod/final/demod
