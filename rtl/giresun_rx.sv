@@ -368,6 +368,7 @@ module giresun_rx #(
     .clk                (core_clk_pad),
     .rst_n              (north_rst_n),
     .bus_rst_n          (west_rst_n),
+    .scan_en            (scan_en_pad),
     .spi_write_toggle   (spi_write_toggle),
     .spi_read_toggle    (spi_read_toggle),
     .spi_address        (spi_address),

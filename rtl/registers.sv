@@ -3,6 +3,7 @@ module registers (
   input  logic             clk,
   input  logic             rst_n,              // north band
   input  logic             bus_rst_n,          // west column, for the registers at the partition pins
+  input  logic             scan_en,            // opens the clock gates for shift
 
   // SPI crossing
   input  logic             spi_write_toggle,   // spi_clk domain
@@ -152,41 +153,143 @@ module registers (
   // COUNTERS
   // The 32-bit counts step in two halves to keep the carry out of one cycle. A flag registered
   // beside the low half marks it all ones, so both halves change at the same edge.
+  // Every enable below also opens on reset, because the async reset of a gated bank only
+  // reaches it through a clock edge in simulation when rst_n starts low.
+  logic uptime_high_clk;
+  logic adc_stops_clk;
+  logic host_stops_clk;
+  logic adc_lost_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      uptime <= '0;
+      uptime[15:0] <= '0;
       uptime_wrap <= 1'b0;
-      adc_stops <= '0;
-      host_stops <= '0;
-      adc_lost <= '0;
     end else begin
       uptime[15:0] <= uptime[15:0] + 16'd1;
       uptime_wrap <= (uptime[15:0] == 16'hFFFE);
-      if (uptime_wrap) begin
-        uptime[31:16] <= uptime[31:16] + 16'd1;
-      end
+    end
+  end
+
+  clock_gate u_uptime_high_gate (
+    .clk         (clk),
+    .enable      (uptime_wrap || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (uptime_high_clk)
+  );
+
+  always_ff @(posedge uptime_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uptime[31:16] <= '0;
+    end else begin
+      uptime[31:16] <= uptime[31:16] + 16'd1;
+    end
+  end
+
+  // Event counts
+  clock_gate u_adc_stops_gate (
+    .clk         (clk),
+    .enable      (adc_stop_event || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (adc_stops_clk)
+  );
+
+  clock_gate u_host_stops_gate (
+    .clk         (clk),
+    .enable      (host_stop_event || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (host_stops_clk)
+  );
+
+  clock_gate u_adc_lost_gate (
+    .clk         (clk),
+    .enable      (adc_word_lost || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (adc_lost_clk)
+  );
+
+  always_ff @(posedge adc_stops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_stops <= '0;
+    end else begin
       adc_stops <= adc_stops + 16'(adc_stop_event);
+    end
+  end
+
+  always_ff @(posedge host_stops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_stops <= '0;
+    end else begin
       host_stops <= host_stops + 16'(host_stop_event);
+    end
+  end
+
+  always_ff @(posedge adc_lost_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_lost <= '0;
+    end else begin
       adc_lost <= saturating_increment(adc_lost, adc_word_lost);
     end
   end
 
+  // Partition counts
   for (genvar p = 0; p < 4; p++) begin : gen_partition_counters
+    logic samples_high_clk;
+    logic lost_clk;
+    logic fifo_drops_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        samples[p] <= '0;
+        samples[p][15:0] <= '0;
         samples_wrap[p] <= 1'b0;
-        lost[p] <= '0;
-        fifo_drops[p] <= '0;
       end else begin
         if (sample_delivered[p]) begin
           samples[p][15:0] <= samples[p][15:0] + 16'd1;
           samples_wrap[p] <= (samples[p][15:0] == 16'hFFFE);
-          if (samples_wrap[p]) begin
-            samples[p][31:16] <= samples[p][31:16] + 16'd1;
-          end
         end
+      end
+    end
+
+    clock_gate u_samples_high_gate (
+      .clk         (clk),
+      .enable      ((sample_delivered[p] && samples_wrap[p]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (samples_high_clk)
+    );
+
+    always_ff @(posedge samples_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        samples[p][31:16] <= '0;
+      end else begin
+        samples[p][31:16] <= samples[p][31:16] + 16'd1;
+      end
+    end
+
+    clock_gate u_lost_gate (
+      .clk         (clk),
+      .enable      (sample_lost[p] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (lost_clk)
+    );
+
+    always_ff @(posedge lost_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lost[p] <= '0;
+      end else begin
         lost[p] <= saturating_increment(lost[p], sample_lost[p]);
+      end
+    end
+
+    clock_gate u_fifo_drops_gate (
+      .clk         (clk),
+      .enable      (fifo_drop[p] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_drops_clk)
+    );
+
+    always_ff @(posedge fifo_drops_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_drops[p] <= '0;
+      end else begin
         fifo_drops[p] <= saturating_increment(fifo_drops[p], fifo_drop[p]);
       end
     end
@@ -194,18 +297,38 @@ module registers (
 
   // SNAPSHOTS
   // A read of a low half stores the high half of the same count for the next high-half read.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic uptime_snapshot_clk;
+
+  clock_gate u_uptime_snapshot_gate (
+    .clk         (clk),
+    .enable      ((access_read && access_address == 7'h03) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (uptime_snapshot_clk)
+  );
+
+  always_ff @(posedge uptime_snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       uptime_snapshot <= '0;
-      samples_snapshot <= '0;
-    end else if (access_read) begin
-      if (access_address == 7'h03) begin
-        uptime_snapshot <= uptime[31:16];
-      end
-      for (int p = 0; p < 4; p++) begin
-        if (access_address == 7'(8 + 2 * p)) begin
-          samples_snapshot[p] <= samples[p][31:16];
-        end
+    end else begin
+      uptime_snapshot <= uptime[31:16];
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : gen_snapshots
+    logic snapshot_clk;
+
+    clock_gate u_snapshot_gate (
+      .clk         (clk),
+      .enable      ((access_read && access_address == 7'(8 + 2 * p)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        samples_snapshot[p] <= '0;
+      end else begin
+        samples_snapshot[p] <= samples[p][31:16];
       end
     end
   end
@@ -244,22 +367,53 @@ module registers (
   // it leaves here and has reg_rdata valid two edges later, so the pin register below holds the
   // read data five edges after access_read, and read_data takes it on the sixth.
   for (genvar p = 0; p < 4; p++) begin : gen_bus
+    logic request_clk;
+    logic rdata_clk;
+
     assign partition_hit[p] = partition_space && partition == 2'(p);
 
     always_ff @(posedge clk or negedge bus_rst_n) begin
       if (!bus_rst_n) begin
         reg_write[p] <= 1'b0;
         reg_read[p] <= 1'b0;
-        bus_register[p] <= '0;
-        reg_wdata[p] <= '0;
-        rdata_pin[p] <= '0;
       end else begin
         reg_write[p] <= access_write && partition_hit[p];
         reg_read[p] <= access_read && partition_hit[p];
-        if ((access_write || access_read) && partition_hit[p]) begin
-          bus_register[p] <= access_address[3:0];
-          reg_wdata[p] <= access_data;
-        end
+      end
+    end
+
+    // Address and write data
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (((access_write || access_read) && partition_hit[p]) || !bus_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge bus_rst_n) begin
+      if (!bus_rst_n) begin
+        bus_register[p] <= '0;
+        reg_wdata[p] <= '0;
+      end else begin
+        bus_register[p] <= access_address[3:0];
+        reg_wdata[p] <= access_data;
+      end
+    end
+
+    // Read data at the pins
+    // The pin register loads on a change of the partition's read data, so the gate needs no
+    // knowledge of the read timing.
+    clock_gate u_rdata_gate (
+      .clk         (clk),
+      .enable      (reg_rdata[p] != rdata_pin[p] || !bus_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge bus_rst_n) begin
+      if (!bus_rst_n) begin
+        rdata_pin[p] <= '0;
+      end else begin
         rdata_pin[p] <= reg_rdata[p];
       end
     end
@@ -270,20 +424,35 @@ module registers (
   // READ RETURN
   // The held data changes only with the return toggle, so the SPI side can take it once the
   // toggle has crossed.
+  logic top_read;
+  logic read_return;
+  logic read_return_clk;
+
+  assign top_read = access_read && !partition_space;
+  assign read_return = top_read || bus_read_wait[BUS_READ_CYCLES-1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_read_wait <= '0;
+    end else begin
+      bus_read_wait <= {bus_read_wait[BUS_READ_CYCLES-2:0], access_read && partition_space};
+    end
+  end
+
+  clock_gate u_read_return_gate (
+    .clk         (clk),
+    .enable      (read_return || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_return_clk)
+  );
+
+  always_ff @(posedge read_return_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_data <= '0;
       read_done_toggle <= 1'b0;
     end else begin
-      bus_read_wait <= {bus_read_wait[BUS_READ_CYCLES-2:0], access_read && partition_space};
-      if (access_read && !partition_space) begin
-        read_data <= top_read_value;
-        read_done_toggle <= ~read_done_toggle;
-      end else if (bus_read_wait[BUS_READ_CYCLES-1]) begin
-        read_data <= rdata_pin[partition];
-        read_done_toggle <= ~read_done_toggle;
-      end
+      read_data <= top_read ? top_read_value : rdata_pin[partition];
+      read_done_toggle <= ~read_done_toggle;
     end
   end
 
