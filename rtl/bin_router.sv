@@ -2,6 +2,7 @@
 module bin_router (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,          // opens the clock gates for shift
   input  logic         bins_valid,
   input  logic [191:0] bins_i,
   input  logic [191:0] bins_q,
@@ -57,15 +58,43 @@ module bin_router (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The inverse and legality gate on a change of their own next value, not on the table's
+  // write, so that each gate equals its bank's load condition without relying on the inverse
+  // always matching the table.
+  logic shadow_clk;
+  logic inverse_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (route_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  clock_gate u_inverse_gate (
+    .clk         (clk),
+    .enable      ({inverse_next, legal_next} != {shadow_inverse, shadow_legal} || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (inverse_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 16; index++) begin
         shadow[index] <= 4'(index);
+      end
+    end else begin
+      shadow <= shadow_next;
+    end
+  end
+
+  always_ff @(posedge inverse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 16; index++) begin
         shadow_inverse[index] <= 4'(index);
       end
       shadow_legal <= 1'b1;
     end else begin
-      shadow <= shadow_next;
       shadow_inverse <= inverse_next;
       shadow_legal <= legal_next;
     end
@@ -89,13 +118,22 @@ module bin_router (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (commit_flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 16; index++) begin
         active[index] <= 4'(index);
         active_inverse[index] <= 4'(index);
       end
-    end else if (commit_flush) begin
+    end else begin
       active <= shadow;
       active_inverse <= shadow_inverse;
     end
@@ -176,12 +214,21 @@ module bin_router (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic names_clk;
+
+  clock_gate u_names_gate (
+    .clk         (clk),
+    .enable      ((hold_count == 6'd1 && !commit_flush) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (names_clk)
+  );
+
+  always_ff @(posedge names_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 16; index++) begin
         slot_names[index] <= 4'(index);
       end
-    end else if (hold_count == 6'd1 && !commit_flush) begin
+    end else begin
       slot_names <= active_inverse;
     end
   end

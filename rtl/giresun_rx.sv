@@ -288,6 +288,7 @@ module giresun_rx #(
   bin_router u_bin_router (
     .clk             (core_clk_pad),
     .rst_n           (west_rst_n),
+    .scan_en         (scan_en_pad),
     .bins_valid      (bins_valid),
     .bins_i          (bins_i),
     .bins_q          (bins_q),

@@ -25,6 +25,7 @@ module bin_router_tb;
   bin_router dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .bins_valid      (bins_valid),
     .bins_i          (bins_i),
     .bins_q          (bins_q),

@@ -10,7 +10,7 @@ mkdir -p "$out"
 # BUILD
 if ! verilator --binary --timing --timescale 1ns/1ps --top-module bin_router_tb -Wno-fatal -Wno-TIMESCALEMOD \
     -DFUNCTIONAL --Mdir "$out/obj" -j "${BENCH_JOBS:-2}" -o bin_router_tb -f tests/kit_models.f \
-    rtl/bin_router.sv tests/router/bin_router_tb.sv > "$out/build.log" 2>&1; then
+    rtl/bin_router.sv rtl/clock_gate.sv tests/router/bin_router_tb.sv > "$out/build.log" 2>&1; then
   tail -30 "$out/build.log"
   echo "router: build FAIL"
   exit 1
