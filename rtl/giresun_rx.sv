@@ -509,6 +509,7 @@ module giresun_rx #(
     .host_clk          (host_clk_tree),
     .host_rst_n        (host_rst_n),
     .host_output_rst_n (host_output_rst_n),
+    .scan_en           (scan_en_pad),
     .chunk_valid       (out_valid),
     .chunk_word        (out_word),
     .bin_of_slot       (bin_of_slot),

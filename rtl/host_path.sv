@@ -5,6 +5,7 @@ module host_path (
   input  logic         host_clk,            // after the test clock mux
   input  logic         host_rst_n,          // from reset_control
   input  logic         host_output_rst_n,   // from reset_control
+  input  logic         scan_en,             // opens the clock gates for shift
 
   input  logic [3:0]   chunk_valid,         // partition out_valid pins, registered here
   input  logic [127:0] chunk_word,          // partition out_word pins, p at 32p+31:32p
@@ -61,6 +62,7 @@ module host_path (
       .core_rst_n     (core_rst_n),
       .host_clk       (host_clk),
       .host_rst_n     (host_rst_n),
+      .scan_en        (scan_en),
       .chunk_valid    (chunk_valid[p]),
       .chunk_word     (chunk_word[32 * p +: 32]),
       .bin_of_context (bin_of_slot[16 * p +: 16]),

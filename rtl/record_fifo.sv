@@ -4,6 +4,7 @@ module record_fifo (
   input  logic        core_rst_n,
   input  logic        host_clk,
   input  logic        host_rst_n,
+  input  logic        scan_en,          // opens the clock gates for shift
 
   input  logic        chunk_valid,      // partition out_valid pin
   input  logic [31:0] chunk_word,       // partition out_word pin
@@ -23,13 +24,29 @@ module record_fifo (
   // PIN REGISTERS
   logic        chunk_valid_q;
   logic [29:0] chunk_word_q;   // bits 31:30 are zero at the pin
+  logic        chunk_word_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       chunk_valid_q <= 1'b0;
-      chunk_word_q <= 30'd0;
     end else begin
       chunk_valid_q <= chunk_valid;
+    end
+  end
+
+  // The word register opens on a change at the pin, not on chunk_valid, so that it holds the
+  // same value as an ungated register in every cycle.
+  clock_gate u_chunk_word_gate (
+    .clk         (core_clk),
+    .enable      (chunk_word[29:0] != chunk_word_q || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_word_clk)
+  );
+
+  always_ff @(posedge chunk_word_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      chunk_word_q <= 30'd0;
+    end else begin
       chunk_word_q <= chunk_word[29:0];
     end
   end
@@ -71,23 +88,36 @@ module record_fifo (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  logic admission_clk;
+
+  clock_gate u_admission_gate (
+    .clk         (core_clk),
+    .enable      (chunk_valid_q || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (admission_clk)
+  );
+
+  always_ff @(posedge admission_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       discarding <= 4'd0;
       truncating <= 4'd0;
+    end else begin
+      if (first_header) begin
+        discarding[chunk_context] <= ~room_body;
+        truncating[chunk_context] <= 1'b0;
+      end else if (end_chunk) begin
+        discarding[chunk_context] <= 1'b0;
+        truncating[chunk_context] <= 1'b0;
+      end else if (!discarding[chunk_context] && !room_body) begin
+        truncating[chunk_context] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       drop <= 1'b0;
     end else begin
-      if (chunk_valid_q) begin
-        if (first_header) begin
-          discarding[chunk_context] <= ~room_body;
-          truncating[chunk_context] <= 1'b0;
-        end else if (end_chunk) begin
-          discarding[chunk_context] <= 1'b0;
-          truncating[chunk_context] <= 1'b0;
-        end else if (!discarding[chunk_context] && !room_body) begin
-          truncating[chunk_context] <= 1'b1;
-        end
-      end
       drop <= chunk_valid_q & ~accept;
     end
   end
@@ -98,6 +128,8 @@ module record_fifo (
   logic [8:0]  write_pointer_next;
   logic [8:0]  write_pointer_plus_one;
   logic [8:0]  write_gray;
+  logic [8:0]  write_gray_next;
+  logic        write_clk;
 
   assign write_data[31:28] = bin_of_context[4 * chunk_context +: 4];
   assign write_data[27:18] = chunk_word_q[27:18];
@@ -106,14 +138,24 @@ module record_fifo (
 
   assign write_pointer_plus_one = write_pointer + 9'd1;
   assign write_pointer_next = accept ? write_pointer_plus_one : write_pointer;
+  assign write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The gray copy also opens the gate on a change of its own, so the gate does not rely on the
+  // copy always matching the pointer.
+  clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (accept || write_gray_next != write_gray || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pointer <= 9'd0;
       write_gray <= 9'd0;
     end else begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray <= write_gray_next;
     end
   end
 
@@ -145,21 +187,75 @@ module record_fifo (
   assign level_same = write_pointer - read_position;
   assign level_plus_one = write_pointer_plus_one - read_position;
 
-  // The base changes only with the host side stopped or in reset. The host side
-  // reads it as a static value.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  logic [8:0] read_position_next;
+  logic [8:0] level_next;
+  logic       read_local_clk;
+  logic       base_clk;
+  logic       read_position_clk;
+  logic       level_clk;
+
+  assign read_position_next = read_hold ? base : base_plus_local;
+  assign level_next = accept ? level_plus_one : level_same;
+
+  clock_gate u_read_local_gate (
+    .clk         (core_clk),
+    .enable      (read_local_decoded != read_local_core || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_local_clk)
+  );
+
+  clock_gate u_base_gate (
+    .clk         (core_clk),
+    .enable      ((base_capture && !read_hold) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  clock_gate u_read_position_gate (
+    .clk         (core_clk),
+    .enable      (read_position_next != read_position || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_position_clk)
+  );
+
+  clock_gate u_level_gate (
+    .clk         (core_clk),
+    .enable      (level_next != level || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge read_local_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_local_core <= 9'd0;
-      base <= 9'd0;
-      read_position <= 9'd0;
-      level <= 9'd0;
     end else begin
       read_local_core <= read_local_decoded;
-      if (base_capture && !read_hold) begin
-        base <= base_plus_local;
-      end
-      read_position <= read_hold ? base : base_plus_local;
-      level <= accept ? level_plus_one : level_same;
+    end
+  end
+
+  // The base changes only with the host side stopped or in reset. The host side
+  // reads it as a static value.
+  always_ff @(posedge base_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      base <= 9'd0;
+    end else begin
+      base <= base_plus_local;
+    end
+  end
+
+  always_ff @(posedge read_position_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_position <= 9'd0;
+    end else begin
+      read_position <= read_position_next;
+    end
+  end
+
+  always_ff @(posedge level_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      level <= 9'd0;
+    end else begin
+      level <= level_next;
     end
   end
 

@@ -1,6 +1,7 @@
 rtl/clock_monitor.sv
 rtl/reset_control.sv
 rtl/record_fifo.sv
+rtl/clock_gate.sv
 rtl/host_output.sv
 rtl/host_path.sv
 rtl/sync_2ff.sv

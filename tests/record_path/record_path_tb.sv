@@ -135,6 +135,7 @@ module record_path_tb;
     .host_clk          (host_clk),
     .host_rst_n        (host_rst_n),
     .host_output_rst_n (host_output_rst_n),
+    .scan_en           (1'b0),
     .chunk_valid       (chunk_valid),
     .chunk_word        (chunk_word),
     .bin_of_slot       (bin_of_slot),
