@@ -530,6 +530,7 @@ module giresun_rx #(
   trigger u_trigger (
     .clk           (core_clk_pad),
     .rst_n         (east_rst_n),
+    .scan_en       (scan_en_pad),
     .crc_pass      (crc_pass),
     .trigger_out   (trigger_core),
     .trigger_count (trigger_count)

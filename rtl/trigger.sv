@@ -4,6 +4,7 @@ module trigger (
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,          // east column, also disables the assertions
   // verilator lint_on SYNCASYNCNET
+  input  logic        scan_en,        // opens the clock gate for shift
   input  logic [3:0]  crc_pass,       // from each partition's CRC decision register
   output logic        trigger_out,    // to the trigger pad
   output logic [15:0] trigger_count   // TRIGGERS
@@ -55,9 +56,18 @@ module trigger (
 
   // PASS COUNT
   // Every partition's pass counts, also when several fall in one cycle.
+  logic count_clk;
+
   assign pass_total = 3'(pass_pin[0]) + 3'(pass_pin[1]) + 3'(pass_pin[2]) + 3'(pass_pin[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (pass_seen || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_count <= '0;
     end else begin

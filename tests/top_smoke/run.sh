@@ -35,7 +35,7 @@ run_bench() {
 
 # BENCHES
 status=0
-run_bench trigger_tb rtl/trigger.sv || status=1
+run_bench trigger_tb -f tests/kit_models.f rtl/trigger.sv rtl/clock_gate.sv || status=1
 # shellcheck disable=SC2086
 run_bench top_smoke_tb -f tests/kit_models.f $sources || status=1
 exit $status

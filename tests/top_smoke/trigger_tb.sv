@@ -11,6 +11,7 @@ module trigger_tb;
   trigger dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .crc_pass      (crc_pass),
     .trigger_out   (trigger_out),
     .trigger_count (trigger_count)
