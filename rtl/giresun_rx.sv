@@ -288,6 +288,7 @@ module giresun_rx #(
   bin_router u_bin_router (
     .clk             (core_clk_pad),
     .rst_n           (west_rst_n),
+    .scan_en         (scan_en_pad),
     .bins_valid      (bins_valid),
     .bins_i          (bins_i),
     .bins_q          (bins_q),
@@ -368,6 +369,7 @@ module giresun_rx #(
     .clk                (core_clk_pad),
     .rst_n              (north_rst_n),
     .bus_rst_n          (west_rst_n),
+    .scan_en            (scan_en_pad),
     .spi_write_toggle   (spi_write_toggle),
     .spi_read_toggle    (spi_read_toggle),
     .spi_address        (spi_address),
@@ -507,6 +509,7 @@ module giresun_rx #(
     .host_clk          (host_clk_tree),
     .host_rst_n        (host_rst_n),
     .host_output_rst_n (host_output_rst_n),
+    .scan_en           (scan_en_pad),
     .chunk_valid       (out_valid),
     .chunk_word        (out_word),
     .bin_of_slot       (bin_of_slot),
@@ -527,6 +530,7 @@ module giresun_rx #(
   trigger u_trigger (
     .clk           (core_clk_pad),
     .rst_n         (east_rst_n),
+    .scan_en       (scan_en_pad),
     .crc_pass      (crc_pass),
     .trigger_out   (trigger_core),
     .trigger_count (trigger_count)
