@@ -96,6 +96,8 @@ def plan_partition(level):
     placed = macro_area + (cells + scan) * (1.0 + outline["repair_growth"])
     core_width = snap_up(outline["width_um"], SITE_WIDTH)
     core_height = snap_up(placed / outline["utilization"] / core_width, ROW_HEIGHT)
+    if "max_core_height_um" in outline:
+        core_height = min(core_height, snap_up(outline["max_core_height_um"], ROW_HEIGHT))
     margin_x, margin_y = outline["margin_um"]
     core = [margin_x, margin_y, margin_x + core_width, margin_y + core_height]
     die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
@@ -224,6 +226,13 @@ def plan_chip(level):
                    for name, width_um in (("west_column", west), ("east_column", east))}
     west = snap_up(west, SITE_WIDTH)
     east = snap_up(east, SITE_WIDTH)
+    if "max_core_width_um" in outline:
+        spare = west + snap_up(part_width, SITE_WIDTH) + east - outline["max_core_width_um"]
+        if spare > 0:
+            share = need["west_column"] / (need["west_column"] + need["east_column"])
+            west = snap_up(west - spare * share, SITE_WIDTH)
+            east = math.floor((outline["max_core_width_um"] - west - snap_up(part_width, SITE_WIDTH))
+                              / SITE_WIDTH) * SITE_WIDTH
     north = snap_up(bands["north"], ROW_HEIGHT)
     south = snap_up(bands["south"], ROW_HEIGHT)
     core_width = west + snap_up(part_width, SITE_WIDTH) + east
