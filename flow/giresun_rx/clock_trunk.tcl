@@ -129,16 +129,21 @@ foreach side {west east} {
     }
     set x [expr {$sum_x / [llength $members] / $dbu}]
     set y [expr {$sum_y / [llength $members] / $dbu}]
+    # A branch drives at most 8 loads, the kit's fanout limit, so a group passes to the next
+    # nearest branch of its side once the nearest is full.
     set best ""
     foreach branch $branches {
       lassign $branch net branch_side branch_y
-      if {$branch_side ne $side} {
+      if {$branch_side ne $side || [llength [$net getITerms]] - 1 >= 8} {
         continue
       }
       if {$best eq "" || abs($y - $branch_y) < $best_distance} {
         set best $net
         set best_distance [expr {abs($y - $branch_y)}]
       }
+    }
+    if {$best eq ""} {
+      error "every $side branch drives 8 loads, and a group of clock gates is left"
     }
     set net [::trunk_buffer clock_trunk_gates_$groups $x $y $best]
     incr groups
