@@ -97,6 +97,16 @@ partition-excess: handoff-spef demod-views
 	  --work $(OWN_CHECKS_DIR)/partition_excess > $(OWN_CHECKS_DIR)/partition_excess.txt 2>&1; \
 	  status=$$?; cat $(OWN_CHECKS_DIR)/partition_excess.txt; exit $$status
 
+# CLOCK GATE ENABLES
+# A measurement for the power record: setup and hold at every clock gate's enable pin, flat after
+# the clock tree, on each corner's own extraction.
+.PHONY: gate-enables
+gate-enables: handoff-spef
+	mkdir -p $(OWN_CHECKS_DIR)
+	$(PYTHON) scripts/gate_enables.py $(own_levels) --corners $(OWN_CORNERS) --modes func \
+	  --work $(OWN_CHECKS_DIR)/gate_enables > $(OWN_CHECKS_DIR)/gate_enables.txt 2>&1; \
+	  status=$$?; cat $(OWN_CHECKS_DIR)/gate_enables.txt; exit $$status
+
 # BAD INPUTS
 # Each check is given a bad input, derived from this build's netlists or from the fixtures, and
 # must fail on it.
