@@ -342,8 +342,9 @@ scan shift and the change between ``func`` and ``shift`` with gates closed, in c
 reset asserted while a gate is closed, in the enables' timing (about 5.9 ns of logic left at the
 slow corner below the tree, and about +0.26 ns of hold at the fast corner), in the top's balance
 and the flat skew and insertion figures, or in a partition's time share. The draft's faults were
-carried into the plan's rules for the gated RTL, which is not written yet, and the draft was
-not kept.
+carried into the plan's rules for the gated RTL, and the draft was not kept. The gated RTL was
+then written afresh at both levels (:doc:`rtl_freeze`), with each gate also open in reset and
+each bank keeping its load condition.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +369,7 @@ not kept.
      - Before the clock tree a gate's clock pin and its registers' arrive together, so an enable seems to have the whole 7.5 ns. The tree below a gate takes several hundred picoseconds, more than either level's worst setup slack (+0.363 and +0.548 ns).
      - high
      - Enables come from registers through shallow logic, and they are judged after the clock tree at the slow corner, with hold at the fast corner.
-     - the worst enable path at the slow corner after the clock tree, at both levels (not run yet on the gated RTL)
+     - ``make gate-enables``, flat after the clock tree on each corner's own extraction: on run 42's layout the worst of 702 enables has +0.192 ns of setup at the slow corner and +0.277 ns of hold at the fast corner
    * - P-4
      - The partition's runs read 41.9 s on a quiet machine and 60 s in a loaded whole run, so a bound on the bench's time could not be held, and would push the gate toward a behavioural model.
      - medium
@@ -382,23 +383,23 @@ not kept.
    * - G-1
      - The draft's enables missed part of a register's load condition: a queue pop without a symbol event, a flush or context disable that clears flags, a read-data register that loads on a bus read. Each such register then kept an old value that the RTL had replaced.
      - high
-     - A gate's enable is the register's whole load condition, every term under which the RTL assigned it, and the register assigns the same next value on every gated edge.
-     - ``make register-equivalence-demod`` and ``make register-equivalence-giresun_rx``, which prove each level's RTL equal to release 1.0.1's register by register with the gates read as load enables. They pass on release 1.0.1's RTL (46 s and 92 s on three threads), and fail on a scratch copy whose gate leaves out one term of a load condition (the event queue's write pointer without ``clear``, the register file's read data without the partition's return), while the same gate with the whole condition, or with an enable of next value differing from the present one, passes. Not run yet on the gated RTL
+     - A gate's enable is the register's whole load condition, every term under which the RTL assigned it. The gate also opens in reset, and the register keeps its load condition, so that the opening in reset loads nothing.
+     - ``make register-equivalence-demod`` and ``make register-equivalence-giresun_rx``, which prove each level's RTL equal to release 1.0.1's register by register with the gates read as load enables. They pass on release 1.0.1's RTL (46 s and 92 s on three threads), and fail on a scratch copy whose gate leaves out one term of a load condition (the event queue's write pointer without ``clear``, the register file's read data without the partition's return), while the same gate with the whole condition, or with an enable of next value differing from the present one, passes. On the gated RTL (commit c2eb62c) both pass, strict and register by register (47 s and 81 s). The first partition draft, whose gated registers took their next value unconditionally, failed it on 462 points, and the top's on 517 registers, because the gate's opening in reset loads a value that the release held
    * - G-2
      - The bin router's ``slot_names`` loads when its hold count reaches 1, 32 cycles after a commit, and the draft gated it on the commit.
      - high
      - The enable is the load condition itself.
-     - ``make register-equivalence-giresun_rx`` (not run yet), and the bench runs with router commits
+     - ``make register-equivalence-giresun_rx`` (passes on commit c2eb62c), and the bench runs with router commits
    * - G-3
      - Registers that copy another register every cycle (the register file's read data and its pin register) were gated on their source's enable, so each took the source's old value.
      - medium
      - A copy is gated on its next value differing from its present one, which needs no new register. A source enable delayed by one cycle would add a register that the register-for-register proof cannot pair.
-     - ``make register-equivalence-giresun_rx`` (not run yet)
+     - ``make register-equivalence-giresun_rx`` (passes on commit c2eb62c)
    * - G-4
      - The CCK correlator's level 1 to level 3 banks have no load enable, and gating them on a chip strobe left the gate open in 66% of the cycles.
      - low
      - They are gated on a change of their next value, which they show in under 1% of the cycles, or stay ungated.
-     - ``make register-equivalence-demod`` (not run yet), and the partition's power by bank
+     - ``make register-equivalence-demod`` (passes on commit c88a20d and c2eb62c), and the partition's power
    * - G-5
      - The top's clock trunk script sorted the gates by height alone, so a group of up to eight could take gates from both columns and hang on a branch far from some of them.
      - low

@@ -204,3 +204,22 @@ The chip's drc left out the kit's extra rules, as a release of over 10,000 cells
 ``signoff/pending``. The new one against the channelizer's rework is a stuck bit of the delay
 line, which the channelizer's own testbench catches but the chip's bench, which judges decoded
 chunks, does not.
+
+Reopened for release 1.1
+------------------------
+
+The RTL was reopened for the power job of release 1.1 only, for the reason that the power
+recovery record gives: registers and their clock trees drew 80% of release 1.0.1's 120.3 mW,
+and most of the large banks run on a free clock while they change in under 1% of the cycles
+(:doc:`power_recovery`). The changes add clock gates and nothing else.
+
+- The partition has 27 new gates (commit c88a20d), the top 63 (:doc:`top_clock_gates`, merged
+  at commit c2eb62c).
+- Each gate's enable is its bank's load condition, or a change of its next value for a copy, and
+  also opens while the level's reset is low. Each bank with a load condition keeps it.
+- Both levels are proved equal to release 1.0.1 register by register (``make
+  register-equivalence-demod``, 47 s, and ``make register-equivalence-giresun_rx``, 81 s, on
+  commit c2eb62c), and every unit testbench passes.
+- The frozen outlines now cap the floorplans, so the dies are those of release 1.0.1.
+
+The RTL is frozen again at commit c2eb62c, the last commit that changes ``rtl/``.
