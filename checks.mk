@@ -99,11 +99,11 @@ partition-excess: handoff-spef demod-views
 
 # CLOCK GATE ENABLES
 # A measurement for the power record: setup and hold at every clock gate's enable pin, flat after
-# the clock tree, on each corner's own extraction.
+# the clock tree, on each corner's own extraction, in both modes.
 .PHONY: gate-enables
 gate-enables: handoff-spef
 	mkdir -p $(OWN_CHECKS_DIR)
-	$(PYTHON) scripts/gate_enables.py $(own_levels) --corners $(OWN_CORNERS) --modes func \
+	$(PYTHON) scripts/gate_enables.py $(own_levels) --corners $(OWN_CORNERS) --modes func shift \
 	  --work $(OWN_CHECKS_DIR)/gate_enables > $(OWN_CHECKS_DIR)/gate_enables.txt 2>&1; \
 	  status=$$?; cat $(OWN_CHECKS_DIR)/gate_enables.txt; exit $$status
 

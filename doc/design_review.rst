@@ -406,6 +406,42 @@ each bank keeping its load condition.
      - The gates are grouped by side of the core's middle before they are sorted, and each group hangs on the nearest branch of its own side. Release 1.0.1's seven gates all lie west, so its groups do not change.
      - the chip's clock tree stage and the own ``clock_skew`` check on the gated layout (not run yet)
 
+Review of the gated RTL
+-----------------------
+
+The plan's Power section changed once the gated RTL was written (each gate also open in reset,
+each bank keeping its load condition, unread bits out of a copy's comparison), so a fresh
+reviewer, given the requirements and the changed plan, worked six cases on the RTL of commit
+96b9f16: the reset term in release, mid-traffic assertion and ``test_mode``, scan shift and
+capture, copies at a flush or reset release, missed loads in every new bank, the new gated
+launches into other clock domains, and enables stuck high. It found no functional fault, and
+three faults of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The reset term does nothing in silicon, since each gated register keeps its asynchronous reset: a stuck-at-0 fault on the term of any of the 171 new gate instances changes nothing that a scan pattern can see, and the kept load conditions repeat the gates' enables. The reviewer proposed benches that give the reset a falling edge and dropping the term.
+     - medium
+     - Not taken. The testbench is locked, and the sign-off command's netlist simulations start from random states, where the level reset comes from a register that may start low and never fall, so a gated bank would keep its random start. The plan now states the term's purpose and its costs, and the release record lists them as a weakness.
+     - the sign-off command's gate simulation from random starts, and the mutant check (chip survivors 24 and 93 of the release build sit in the repeated conditions)
+   * - R-2
+     - The plan said that every gate opens in reset, but the gates of release 1.0.1 (the channelizer's, the per-context banks, the decision stage's early state, the timing detector's copy) do not.
+     - low
+     - The plan names them, and gives the reason: each of their banks is written before it is read.
+     - the gate simulation from random starts, which they pass since release 1.0
+   * - R-3
+     - The plan said that enables come from registers or shallow logic, but a copy's comparison follows its source's logic: the decision stage's two 12-bit subtractions and an 85-bit comparison, the router's inverse table and a 65-bit comparison.
+     - low
+     - The plan describes the copies' depth, and every enable is timed after the tree in both modes.
+     - ``make gate-enables`` on the release build, in both modes
+
 Mutants argued unreachable
 --------------------------
 

@@ -418,6 +418,17 @@ Clock gates
   testbench can see. An enable stuck high changes only the power, so its
   mutant survives the testbench.
 
+  The reset term has no function in silicon, since every gated register
+  keeps its asynchronous reset. It serves the simulations, whose level reset
+  comes from a register that may start low and never fall. It costs a
+  stuck-at fault on each term that no scan pattern can detect, and the load
+  condition kept in front of each bank, which repeats the gate's enable, so
+  that a mutant of either copy can change nothing that a run shows. The
+  gates of release 1.0.1 (the channelizer's, the partition's per-context
+  banks, the decision stage's early state and the timing detector's copy)
+  have no reset term, because each of their banks is written before it is
+  read.
+
   A register that loaded every cycle but rarely changes (a copy of a register
   written by the bus, a table's inverse, a level of the CCK correlator) is
   gated on its next value differing from its present one. A copy gated on its
@@ -469,9 +480,12 @@ Clock trees
 Enable timing
   A gate's clock pin is earlier than its registers' clock pins by the tree
   below it, several hundred picoseconds at the slow corner, so the enable has
-  that much less than a cycle. Enables therefore come from registers or
-  shallow logic, and they are judged after the clock tree, where that tree
-  exists, and never on ideal clocks. The flow's repair after the tree sees
+  that much less than a cycle. Load conditions therefore come from registers
+  or shallow logic. A copy's enable is deeper, since it compares the source's
+  next value, which for the decision stage follows two subtractions and for
+  the router's inverse table the whole table, before a comparison of 65 to
+  85 bits. Every enable is judged after the clock tree, where that tree
+  exists, and never on ideal clocks (``make gate-enables``). The flow's repair after the tree sees
   the gating check like any other setup path, and hold is checked at the fast
   corner.
 
