@@ -158,12 +158,27 @@ quoted() {
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: $(quoted "$liberty")"
-  echo "registers: paired"
-  echo "mode: strict"
+  # The reset mode compares the ports alone from a reset, with registers free, for a mutant that
+  # may change registers that no port shows.
+  if [ "${REGISTER_EQUIVALENCE_MODE:-strict}" = reset ]; then
+    echo "registers: free"
+    echo "mode: reset"
+    held=()
+    for reset in $resets; do
+      held+=("$reset: 0")
+    done
+    echo "reset: {$(IFS=,; echo "${held[*]}" | sed 's/,/, /g')}"
+    echo "reset_cycles: 3"
+  else
+    echo "registers: paired"
+    echo "mode: strict"
+  fi
   echo "clock_gates: as_enables"
   if [ "$golden" = rtl ]; then
     echo "coarse_cells: true"
     echo "golden_x: free"
+  fi
+  if [ "$golden" = rtl ] && [ "${REGISTER_EQUIVALENCE_MODE:-strict}" != reset ]; then
     echo "polarity: either"
     echo "controls: plain"
   fi
@@ -172,7 +187,7 @@ quoted() {
   # Several clocks meet at the top, and the pulse rule pairs every control register with one of
   # its own. Glitches on clocks and resets go unchecked here.
   echo "control_rule: off"
-  if [ "$golden" = rtl ]; then
+  if [ "$golden" = rtl ] && [ "${REGISTER_EQUIVALENCE_MODE:-strict}" != reset ]; then
     echo "hints: ['stages']"
   fi
   echo "threads: ${THREADS:-4}"
