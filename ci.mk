@@ -46,3 +46,19 @@ register-equivalence-demod: released-rtl
 # The partition is a box here, so the chip is synthesized without the partition's views.
 register-equivalence-giresun_rx: released-rtl
 	$(call register_equivalence,$(REGISTER_EQUIVALENCE_BUILD)/giresun_rx,giresun_rx,netlist,$(GIRESUN_RX_CLOCKS),$(GIRESUN_RX_RESETS),$(REGISTER_EQUIVALENCE_TOP_LIBS),$(GIRESUN_RX_BOXES),$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/released/,$(GIRESUN_RX_RELEASED_RTL)),$(GIRESUN_RX_RTL),$(GIRESUN_RX_SDC),$(CELL_LEFS) $(IO_LEFS))
+
+# MUTANT EQUIVALENCE
+# A survivor of the sign-off command's mutant check that its proof leaves undecided is proved on
+# its partition: the RTL with tests/mutants/NAME.patch applied against the RTL as it is, at the
+# ports from a reset with registers free. chip_93 is a survivor that does change the ports (the
+# partition's dropped-event count never counts), and must fail.
+MUTANT_EQUIVALENCE_BUILD ?= $(REPO)/build/mutant_equivalence
+
+.PHONY: mutant-equivalence-chip_7 mutant-equivalence-chip_24 mutant-equivalence-chip_93
+mutant-equivalence-chip_7 mutant-equivalence-chip_24 mutant-equivalence-chip_93: mutant-equivalence-%:
+	rm -rf $(MUTANT_EQUIVALENCE_BUILD)/$*
+	mkdir -p $(MUTANT_EQUIVALENCE_BUILD)/$*/rtl
+	cp rtl/*.sv $(MUTANT_EQUIVALENCE_BUILD)/$*/rtl/
+	patch -s -d $(MUTANT_EQUIVALENCE_BUILD)/$* -p0 < tests/mutants/$*.patch
+	env REGISTER_EQUIVALENCE_MODE=reset \
+	  $(call register_equivalence,$(MUTANT_EQUIVALENCE_BUILD)/$*/proof,demod,rtl,$(DEMOD_CLOCKS),$(DEMOD_RESETS),$(DEMOD_SYNTH_LIBS),$(DEMOD_BOXES),$(DEMOD_RTL),$(addprefix $(MUTANT_EQUIVALENCE_BUILD)/$*/,$(DEMOD_RTL)),$(DEMOD_SDC),$(DEMOD_LEFS))
