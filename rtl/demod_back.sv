@@ -92,33 +92,18 @@ module demod_back (
   );
 
   // The access leaves no time for logic, so the read data is registered at
-  // the RAM pins, and word 0 waits one more cycle for word 1. Only the
-  // held word is gated, on a change, since the pin register has no time
-  // for a compare. Each gate here also opens while rst_n is low, so that a
-  // simulation that starts in reset resets the bank at a clock edge.
+  // the RAM pins, and word 0 waits one more cycle for word 1. Neither word is
+  // gated: a gate on a change of the held word would keep the unknown value
+  // of an unwritten RAM word in a four-state simulation for good.
   logic [31:0] ram_word;
   logic [31:0] held_word;
-  logic        held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_word <= 32'd0;
-    end else begin
-      ram_word <= read_data;
-    end
-  end
-
-  clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (ram_word != held_word || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
-  always_ff @(posedge held_clk or negedge rst_n) begin
-    if (!rst_n) begin
       held_word <= 32'd0;
     end else begin
+      ram_word <= read_data;
       held_word <= ram_word;
     end
   end
@@ -148,8 +133,10 @@ module demod_back (
   assign write_second = commit_second && commit_live;
 
   // The bit count goes back to one-hot here, so that its selects in the
-  // update need no decoder. The bank keeps its load condition, so that its
-  // gate's opening in reset loads nothing.
+  // update need no decoder. The gates of this end also open while rst_n is
+  // low, so that a simulation that starts in reset resets their banks at a
+  // clock edge, and each bank keeps its load condition, so that the opening
+  // in reset loads nothing.
   logic event_clk;
 
   clock_gate u_event_gate (
