@@ -158,11 +158,14 @@ quoted() {
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: $(quoted "$liberty")"
-  # The reset mode compares the ports alone from a reset, with registers free, for a mutant that
-  # may change registers that no port shows.
+  # The reset mode compares the ports alone from a reset, with registers free. Each clock gate
+  # also opens while its region's reset is asserted, and its bank then takes its next value at the
+  # edge where that reset ends, unless the clear still holds there. The region resets are released
+  # by registers on core_clk, and sign-off times their recovery and removal, so the clear holds.
   if [ "${REGISTER_EQUIVALENCE_MODE:-strict}" = reset ]; then
     echo "registers: free"
     echo "mode: reset"
+    echo "race: hold"
     held=()
     for reset in $resets; do
       held+=("$reset: 0")
