@@ -118,8 +118,6 @@ module bin_router (
     end
   end
 
-  // Each gate also opens while rst_n is low, so the active tables and the bin names keep their
-  // load conditions inside as well, and load only in the cycles they did before gating.
   logic active_clk;
 
   clock_gate u_active_gate (
@@ -135,7 +133,7 @@ module bin_router (
         active[index] <= 4'(index);
         active_inverse[index] <= 4'(index);
       end
-    end else if (commit_flush) begin
+    end else begin
       active <= shadow;
       active_inverse <= shadow_inverse;
     end
@@ -230,7 +228,7 @@ module bin_router (
       for (int index = 0; index < 16; index++) begin
         slot_names[index] <= 4'(index);
       end
-    end else if (hold_count == 6'd1 && !commit_flush) begin
+    end else begin
       slot_names <= active_inverse;
     end
   end

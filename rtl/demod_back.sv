@@ -135,8 +135,7 @@ module demod_back (
   // The bit count goes back to one-hot here, so that its selects in the
   // update need no decoder. The gates of this end also open while rst_n is
   // low, so that a simulation that starts in reset resets their banks at a
-  // clock edge, and each bank keeps its load condition, so that the opening
-  // in reset loads nothing.
+  // clock edge.
   logic event_clk;
 
   clock_gate u_event_gate (
@@ -151,7 +150,7 @@ module demod_back (
       event_context <= 2'd0;
       event_count <= 4'd0;
       event_bits <= 8'd0;
-    end else if (pop) begin
+    end else begin
       event_context <= head_event[11:10];
       event_count <= 4'd1 << head_event[9:8];
       event_bits <= head_event[7:0];

@@ -26,8 +26,7 @@ module demod_back_queue (
 
   // ENTRIES
   // One gate an entry, also open while rst_n is low so that a simulation
-  // that starts in reset resets the entries at a clock edge. Each entry keeps
-  // its load condition, so that the gate's opening in reset loads nothing.
+  // that starts in reset resets the entries at a clock edge.
 
   logic [3:0] entry_clk;
 
@@ -46,7 +45,7 @@ module demod_back_queue (
     always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
       if (!rst_n) begin
         entries[entry] <= 12'd0;
-      end else if (load) begin
+      end else begin
         entries[entry] <= push_event;
       end
     end

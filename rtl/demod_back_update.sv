@@ -172,9 +172,7 @@ module demod_back_update (
   assign product = {length_field, 3'd0} + {3'd0, length_field, 1'b0} + {4'd0, length_field};
 
   // Each stage has its own gate, also open while rst_n is low so that a
-  // simulation that starts in reset resets the stage at a clock edge. The
-  // stages keep their load conditions, so that the gates' opening in reset
-  // loads nothing.
+  // simulation that starts in reset resets the stage at a clock edge.
   logic length_clk;
 
   clock_gate u_length_gate (
@@ -187,7 +185,7 @@ module demod_back_update (
   always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_product <= 17'd0;
-    end else if (load_length) begin
+    end else begin
       length_product <= product[19:3];
     end
   end
@@ -234,7 +232,7 @@ module demod_back_update (
       first_crc_good <= 1'b0;
       first_last_byte <= 1'b0;
       first_chunk_full <= 1'b0;
-    end else if (load_first) begin
+    end else begin
       stage_context <= event_context;
       first_phase <= phase;
       first_scrambler <= scrambler_next;
@@ -399,7 +397,7 @@ module demod_back_update (
       commit_mode_value <= 3'd0;
       commit_pass <= 1'b0;
       commit_fail <= 1'b0;
-    end else if (load_second) begin
+    end else begin
       commit_context <= stage_context;
       commit_shift_word <= first_shift;
       commit_state_word <= {phase_next, first_scrambler, 1'b0, misc_next};

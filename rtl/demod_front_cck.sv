@@ -138,8 +138,7 @@ module demod_front_cck (
 
   // The later levels and the running best are clocked only when they load a
   // new value. Each gate also opens while rst_n is low, so that a simulation
-  // that starts in reset resets them at a clock edge, and a bank with a load
-  // condition keeps it, so that the gate's opening in reset loads nothing.
+  // that starts in reset resets them at a clock edge.
   logic             level2_valid;
   logic             level2_first;
   logic             level2_last;
@@ -295,7 +294,7 @@ module demod_front_cck (
       best_metric <= 9'd0;
       result_total <= 20'd0;
       result_phases <= 6'd0;
-    end else if (level3_valid && better) begin
+    end else begin
       best_metric <= level3_metrics[pick];
       result_total <= level3_outcomes[pick];
       result_phases <= {level3_phases, pick};
@@ -321,7 +320,7 @@ module demod_front_cck (
       half_held <= 1'b0;
       mode_held <= 3'd0;
       entry_held <= 8'd1;
-    end else if (take) begin
+    end else begin
       context_held <= ready_context;
       half_held <= ready_half;
       mode_held <= ready_mode;

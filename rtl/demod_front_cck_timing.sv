@@ -105,8 +105,7 @@ module demod_front_cck_timing (
 
   // The sums and the decision's fields are clocked only while they load or
   // sum. The gate also opens while rst_n is low, so that a simulation that
-  // starts in reset resets them at a clock edge, and the bank keeps its load
-  // condition, so that the gate's opening in reset loads nothing.
+  // starts in reset resets them at a clock edge.
   logic sum_clk;
 
   clock_gate u_sum_gate (
@@ -133,7 +132,7 @@ module demod_front_cck_timing (
       steps <= 3'd0;
       sum_i <= 10'd0;
       sum_q <= 10'd0;
-    end else if (busy && !flush) begin
+    end else begin
       sum_i <= sum_i + 10'($signed(late[15:8])) - 10'($signed(early[15:8]));
       sum_q <= sum_q + 10'($signed(late[7:0])) - 10'($signed(early[7:0]));
       steps <= steps + 3'd1;

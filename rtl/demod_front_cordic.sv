@@ -102,8 +102,7 @@ module demod_front_cordic (
   // HELD FIELDS AND ROTATION
   // Each bank is clocked only when it loads. Its gate also opens while rst_n
   // is low, so that a simulation that starts in reset resets it at a clock
-  // edge, and it keeps its load condition, so that the gate's opening in
-  // reset loads nothing.
+  // edge.
 
   logic held_clk;
   logic rotation_clk;
@@ -121,7 +120,7 @@ module demod_front_cordic (
       mode_held <= 3'd0;
       cck_held <= 1'b0;
       phases_held <= 6'd0;
-    end else if (take) begin
+    end else begin
       context_held <= barker_take ? barker_context : cck_context;
       mode_held <= barker_take ? barker_mode : cck_mode;
       cck_held <= cck_take;
@@ -147,7 +146,7 @@ module demod_front_cordic (
       x <= load_x[13] ? ~load_x : load_x;
       y <= load_x[13] ? ~load_y : load_y;
       angle <= load_x[13] ? 12'd2048 : 12'd0;
-    end else if (busy && !flush) begin
+    end else begin
       if (upper) begin
         x <= x + shifted_y;
         y <= y - shifted_x;

@@ -41,8 +41,7 @@ module demod_registers (
   // CONFIGURATION
   // Each gate also opens while rst_n is low. A simulation that starts with
   // rst_n already low sees no falling edge, so the reset reaches a gated
-  // register only at a clock edge. The register keeps its load condition,
-  // so that the gate's opening in reset loads nothing.
+  // register only at a clock edge.
 
   logic [5:0] config_bits;
   logic       detect_clk;
@@ -66,7 +65,7 @@ module demod_registers (
   always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_threshold <= DETECT_RESET;
-    end else if (reg_write && index == DETECT) begin
+    end else begin
       detect_threshold <= reg_wdata;
     end
   end
@@ -81,7 +80,7 @@ module demod_registers (
   always_ff @(posedge agc_target_clk or negedge rst_n) begin
     if (!rst_n) begin
       agc_target <= AGC_TARGET_RESET;
-    end else if (reg_write && index == AGC_TARGET) begin
+    end else begin
       agc_target <= reg_wdata;
     end
   end
@@ -109,7 +108,7 @@ module demod_registers (
   always_ff @(posedge headers_clk or negedge rst_n) begin
     if (!rst_n) begin
       headers <= 16'd0;
-    end else if (header_pass) begin
+    end else begin
       headers <= headers + 16'd1;
     end
   end
@@ -124,7 +123,7 @@ module demod_registers (
   always_ff @(posedge crc_fails_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_fails <= 16'd0;
-    end else if (header_fail) begin
+    end else begin
       crc_fails <= crc_fails + 16'd1;
     end
   end
@@ -139,7 +138,7 @@ module demod_registers (
   always_ff @(posedge events_dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
       events_dropped <= 16'd0;
-    end else if (event_dropped && events_dropped != 16'hFFFF) begin
+    end else begin
       events_dropped <= events_dropped + 16'd1;
     end
   end
@@ -173,7 +172,7 @@ module demod_registers (
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 16'd0;
-    end else if (reg_read) begin
+    end else begin
       read_data <= selected;
     end
   end

@@ -88,8 +88,6 @@ module record_fifo (
     end
   end
 
-  // Each gate also opens while core_rst_n is low, so the admission flags and the base keep
-  // their load conditions inside as well, and load only in the cycles they did before gating.
   logic admission_clk;
 
   clock_gate u_admission_gate (
@@ -103,7 +101,7 @@ module record_fifo (
     if (!core_rst_n) begin
       discarding <= 4'd0;
       truncating <= 4'd0;
-    end else if (chunk_valid_q) begin
+    end else begin
       if (first_header) begin
         discarding[chunk_context] <= ~room_body;
         truncating[chunk_context] <= 1'b0;
@@ -240,7 +238,7 @@ module record_fifo (
   always_ff @(posedge base_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       base <= 9'd0;
-    end else if (base_capture && !read_hold) begin
+    end else begin
       base <= base_plus_local;
     end
   end

@@ -153,11 +153,8 @@ module registers (
   // COUNTERS
   // The 32-bit counts step in two halves to keep the carry out of one cycle. A flag registered
   // beside the low half marks it all ones, so both halves change at the same edge.
-  // Every gate below also opens while its bank's reset is low, so that a simulation that starts
-  // in reset, with no edge on the async resets, still clears each gated bank on a clock edge.
-  // Where a bank's next value differs from its present one outside its load condition, the
-  // always_ff keeps that condition as well, so the bank loads in exactly the cycles it did
-  // before gating.
+  // Every enable below also opens on reset, because the async reset of a gated bank only
+  // reaches it through a clock edge in simulation when rst_n starts low.
   logic uptime_high_clk;
   logic adc_stops_clk;
   logic host_stops_clk;
@@ -183,7 +180,7 @@ module registers (
   always_ff @(posedge uptime_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       uptime[31:16] <= '0;
-    end else if (uptime_wrap) begin
+    end else begin
       uptime[31:16] <= uptime[31:16] + 16'd1;
     end
   end
@@ -262,7 +259,7 @@ module registers (
     always_ff @(posedge samples_high_clk or negedge rst_n) begin
       if (!rst_n) begin
         samples[p][31:16] <= '0;
-      end else if (sample_delivered[p] && samples_wrap[p]) begin
+      end else begin
         samples[p][31:16] <= samples[p][31:16] + 16'd1;
       end
     end
@@ -312,7 +309,7 @@ module registers (
   always_ff @(posedge uptime_snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       uptime_snapshot <= '0;
-    end else if (access_read && access_address == 7'h03) begin
+    end else begin
       uptime_snapshot <= uptime[31:16];
     end
   end
@@ -330,7 +327,7 @@ module registers (
     always_ff @(posedge snapshot_clk or negedge rst_n) begin
       if (!rst_n) begin
         samples_snapshot[p] <= '0;
-      end else if (access_read && access_address == 7'(8 + 2 * p)) begin
+      end else begin
         samples_snapshot[p] <= samples[p][31:16];
       end
     end
@@ -397,7 +394,7 @@ module registers (
       if (!bus_rst_n) begin
         bus_register[p] <= '0;
         reg_wdata[p] <= '0;
-      end else if ((access_write || access_read) && partition_hit[p]) begin
+      end else begin
         bus_register[p] <= access_address[3:0];
         reg_wdata[p] <= access_data;
       end
@@ -453,7 +450,7 @@ module registers (
     if (!rst_n) begin
       read_data <= '0;
       read_done_toggle <= 1'b0;
-    end else if (read_return) begin
+    end else begin
       read_data <= top_read ? top_read_value : rdata_pin[partition];
       read_done_toggle <= ~read_done_toggle;
     end
