@@ -49,6 +49,9 @@ global_route -start_incremental
 if {$::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
 }
+# Slew, capacitance and fanout come first, since a routed net can break them where the placement
+# estimate did not (run 44: scan_en at six clock gates' test pins, 3.31 ns against 2.507 ns).
+repair_design
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set standing {}
 foreach inst [$block getInsts] {
