@@ -103,7 +103,11 @@ def main():
     value, cells, macros, fill, area = utilization(design, masters, partition)
     figures.append(f"utilization {value:.2f}% against {target:.0f}%: cells {cells:,.0f} um2, macros "
                    f"{macros:,.0f} um2, over {area:,.0f} um2 (fill and decap {fill:,.0f} um2 left out)")
-    if value > target:
+    open_keys = pending_keys(options.pending)
+    if value > target and f"utilization_{options.level}" in open_keys:
+        figures.append(f"open: utilization {value:.2f}% is over {target:.0f}% [open item utilization_{options.level}]")
+        opened += 1
+    elif value > target:
         failures.append(f"utilization {value:.2f}% is over {target:.0f}%")
 
     # PAD RING
@@ -121,7 +125,6 @@ def main():
         if missing:
             raise CheckError("no partition " + " ".join(missing))
         stack = partition_stack([(name, box_of(design, masters, name)) for name in partitions])
-        open_keys = pending_keys(options.pending)
         for result in region_shares(design, masters, settings["region"], stack):
             figure, failure = share_report(result)
             figures.append(figure)
