@@ -343,8 +343,7 @@ reset asserted while a gate is closed, in the enables' timing (about 5.9 ns of l
 slow corner below the tree, and about +0.26 ns of hold at the fast corner), in the top's balance
 and the flat skew and insertion figures, or in a partition's time share. The draft's faults were
 carried into the plan's rules for the gated RTL, and the draft was not kept. The gated RTL was
-then written afresh at both levels (:doc:`rtl_freeze`), with each gate also open in reset and
-each bank keeping its load condition.
+then written afresh at both levels (:doc:`rtl_freeze`), with each gate also open in reset.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +358,7 @@ each bank keeping its load condition.
      - The chip catches 26 of 30 drawn mutants, exactly its bar. A gate enable stuck at 1 that only saves loads nothing reads changes no output, so no bench can catch it, and the sign-off command's proof may stay undecided on the chip.
      - high
      - Gates replace a bank's load enable, so that a stuck enable changes what the bank holds. The mutant check runs at both levels on the new RTL before it is frozen, and every survivor of the new logic is analysed against its line.
-     - the sign-off command's mutant check at both levels on the gated RTL (not run yet)
+     - the sign-off command's mutant check on the gated RTL of commit 684df81 (run 45): the chip catches 26 of 30 and 19 of 20 in control logic, with no survivor in the new logic; run 44's RTL, which kept the load conditions in front of the gated banks, gave 25 of 30
    * - P-2
      - With ``adc_clk`` stopped, the chip's scenario run would count each partition at its workload power (18.9 mW), while the partitions receive no samples.
      - high
@@ -369,7 +368,7 @@ each bank keeping its load condition.
      - Before the clock tree a gate's clock pin and its registers' arrive together, so an enable seems to have the whole 7.5 ns. The tree below a gate takes several hundred picoseconds, more than either level's worst setup slack (+0.363 and +0.548 ns).
      - high
      - Enables come from registers through shallow logic, and they are judged after the clock tree at the slow corner, with hold at the fast corner.
-     - ``make gate-enables``, flat after the clock tree on each corner's own extraction: on run 42's layout the worst of 702 enables has +0.192 ns of setup at the slow corner and +0.277 ns of hold at the fast corner
+     - ``make gate-enables``, flat after the clock tree on each corner's own extraction in both modes: on run 45's layout the worst of 698 enables has +0.284 ns of setup at the slow corner and +0.265 ns of hold at the fast corner (run 42: +0.192 and +0.277 ns in ``func``)
    * - P-4
      - The partition's runs read 41.9 s on a quiet machine and 60 s in a loaded whole run, so a bound on the bench's time could not be held, and would push the gate toward a behavioural model.
      - medium
@@ -383,23 +382,23 @@ each bank keeping its load condition.
    * - G-1
      - The draft's enables missed part of a register's load condition: a queue pop without a symbol event, a flush or context disable that clears flags, a read-data register that loads on a bus read. Each such register then kept an old value that the RTL had replaced.
      - high
-     - A gate's enable is the register's whole load condition, every term under which the RTL assigned it. The gate also opens in reset, and the register keeps its load condition, so that the opening in reset loads nothing.
-     - ``make register-equivalence-demod`` and ``make register-equivalence-giresun_rx``, which prove each level's RTL equal to release 1.0.1's register by register with the gates read as load enables. They pass on release 1.0.1's RTL (46 s and 92 s on three threads), and fail on a scratch copy whose gate leaves out one term of a load condition (the event queue's write pointer without ``clear``, the register file's read data without the partition's return), while the same gate with the whole condition, or with an enable of next value differing from the present one, passes. On the gated RTL (commit c2eb62c) both pass, strict and register by register (47 s and 81 s). The first partition draft, whose gated registers took their next value unconditionally, failed it on 462 points, and the top's on 517 registers, because the gate's opening in reset loads a value that the release held
+     - A gate's enable is the register's whole load condition, every term under which the RTL assigned it, and the register assigns its next value on every gated edge. The gate also opens in reset.
+     - ``make register-equivalence-demod`` and ``make register-equivalence-giresun_rx``, which prove each level's RTL equal to release 1.0.1's register by register with the gates read as load enables. They pass on release 1.0.1's RTL (46 s and 92 s on three threads), and fail on a scratch copy whose gate leaves out one term of a load condition (the event queue's write pointer without ``clear``, the register file's read data without the partition's return), while the same gate with the whole condition, or with an enable of next value differing from the present one, passes. Since the gates open in reset, the strict form sees a difference in reset states that the clear hides (462 points in the partition, 517 registers at the top), so the targets now prove each level at its ports from a reset, with the clear taken as holding at the edge where it ends. Both levels pass so on commit 5b0dae7, and a bad input (the dropped-event count's gate with its event term inverted, ``make mutant-equivalence-bad_enable``) fails
    * - G-2
      - The bin router's ``slot_names`` loads when its hold count reaches 1, 32 cycles after a commit, and the draft gated it on the commit.
      - high
      - The enable is the load condition itself.
-     - ``make register-equivalence-giresun_rx`` (passes on commit c2eb62c), and the bench runs with router commits
+     - ``make register-equivalence-giresun_rx`` (passes on commit 5b0dae7), and the bench runs with router commits
    * - G-3
      - Registers that copy another register every cycle (the register file's read data and its pin register) were gated on their source's enable, so each took the source's old value.
      - medium
      - A copy is gated on its next value differing from its present one, which needs no new register. A source enable delayed by one cycle would add a register that the register-for-register proof cannot pair.
-     - ``make register-equivalence-giresun_rx`` (passes on commit c2eb62c)
+     - ``make register-equivalence-giresun_rx`` (passes on commit 5b0dae7)
    * - G-4
      - The CCK correlator's level 1 to level 3 banks have no load enable, and gating them on a chip strobe left the gate open in 66% of the cycles.
      - low
      - They are gated on a change of their next value, which they show in under 1% of the cycles, or stay ungated.
-     - ``make register-equivalence-demod`` (passes on commit c88a20d and c2eb62c), and the partition's power
+     - ``make register-equivalence-demod`` (passes on commit 5b0dae7), and the partition's power
    * - G-5
      - The top's clock trunk script sorted the gates by height alone, so a group of up to eight could take gates from both columns and hang on a branch far from some of them.
      - low
@@ -429,8 +428,8 @@ three faults of the plan.
    * - R-1
      - The reset term does nothing in silicon, since each gated register keeps its asynchronous reset: a stuck-at-0 fault on the term of any of the 171 new gate instances changes nothing that a scan pattern can see, and the kept load conditions repeat the gates' enables. The reviewer proposed benches that give the reset a falling edge and dropping the term.
      - medium
-     - Not taken. The testbench is locked, and the sign-off command's netlist simulations start from random states, where the level reset comes from a register that may start low and never fall, so a gated bank would keep its random start. The plan now states the term's purpose and its costs, and the release record lists them as a weakness.
-     - the sign-off command's gate simulation from random starts, and the mutant check (chip survivors 24 and 93 of the release build sit in the repeated conditions)
+     - The term stays. The testbench is locked, and the sign-off command's netlist simulations start from random states, where the level reset comes from a register that may start low and never fall, so a gated bank would keep its random start. The repeated load conditions were taken out (commit 5b0dae7), and the plan states the term's purpose and its cost in untestable faults.
+     - the sign-off command's gate simulation from random starts; run 44's chip mutant survivors 24 and 93, which sat in the repeated conditions, and run 45's mutant check, which has no survivor in the new logic
    * - R-2
      - The plan said that every gate opens in reset, but the gates of release 1.0.1 (the channelizer's, the per-context banks, the decision stage's early state, the timing detector's copy) do not.
      - low
@@ -440,7 +439,7 @@ three faults of the plan.
      - The plan said that enables come from registers or shallow logic, but a copy's comparison follows its source's logic: the decision stage's two 12-bit subtractions and an 85-bit comparison, the router's inverse table and a 65-bit comparison.
      - low
      - The plan describes the copies' depth, and every enable is timed after the tree in both modes.
-     - ``make gate-enables`` on the release build, in both modes
+     - ``make gate-enables`` in both modes, on run 45's layout (worst +0.284 ns of setup, +0.265 ns of hold)
 
 Mutants argued unreachable
 --------------------------

@@ -407,27 +407,30 @@ Clock gates
   ``scan_en`` low) the gates follow their functional enables.
 
   A gate's enable is the bank's whole load condition, every term under which
-  the RTL assigns it, synchronous clears, flushes and bus reads included. The
+  the RTL assigns it, synchronous clears, flushes and bus reads included, and
+  the register then assigns the same next value on every gated edge. The
   gate also opens while the level's reset is asserted, because a simulation
   that starts with the reset already low sees no falling edge, and a closed
-  gate would then keep the bank from its reset. The register keeps its load
-  condition as well, so that the gate's opening in reset loads nothing. Each
-  register therefore holds the value that it held in release 1.0.1 in every
-  cycle, which a proof checks register by register with the gates read as
-  load enables. An enable stuck low changes what the bank holds, which the
-  testbench can see. An enable stuck high changes only the power, so its
-  mutant survives the testbench.
+  gate would then keep the bank from its reset. A gated bank then takes its
+  next value at the edge where the reset ends, unless the clear still holds
+  there, which the timed release of the region reset (recovery and removal)
+  ensures. Each level is therefore proved equal to release 1.0.1 at its ports
+  from a reset, with the gates read as load enables and the clear taken as
+  holding at that edge. An enable stuck low changes what the bank holds,
+  which the testbench can see.
 
   The reset term has no function in silicon, since every gated register
   keeps its asynchronous reset. It serves the simulations, whose level reset
-  comes from a register that may start low and never fall. It costs a
-  stuck-at fault on each term that no scan pattern can detect, and the load
-  condition kept in front of each bank, which repeats the gate's enable, so
-  that a mutant of either copy can change nothing that a run shows. The
-  gates of release 1.0.1 (the channelizer's, the partition's per-context
-  banks, the decision stage's early state and the timing detector's copy)
-  have no reset term, because each of their banks is written before it is
-  read.
+  comes from a register that may start low and never fall, and it costs a
+  stuck-at fault on each term that no scan pattern can detect. A first draft
+  also kept each load condition in front of its bank, so that the proof
+  could pair every register with the release's. That kept one enable mux a
+  register, took both levels over their routed utilization targets, and left
+  two mutants that repeat the gate's enable where no run could see them, so
+  it was taken out. The gates of release 1.0.1 (the channelizer's, the
+  partition's per-context banks, the decision stage's early state and the
+  timing detector's copy) have no reset term, because each of their banks is
+  written before it is read.
 
   A register that loaded every cycle but rarely changes (a copy of a register
   written by the bus, a table's inverse, a level of the CCK correlator) is
@@ -435,8 +438,10 @@ Clock gates
   source's enable would take the source's old value, and a delayed enable
   would add a register that the proof cannot pair. Bits that nothing reads
   (the decision stage's previous phase and bit 0 of its bit count) are left
-  out of the comparison, since otherwise the gate alone would read them and
-  they would no longer pair with the release's unread registers.
+  out of the comparison, since otherwise the gate alone would read them. A
+  copy of a RAM's read word stays ungated: a four-state simulation reads an
+  unwritten word as unknown, and a comparison with an unknown value would
+  keep the copy unknown for good.
 
   A gate is worth about two registers of power, so banks under about eight
   bits join a neighbour with the same enable or stay ungated. Synchronizer

@@ -258,3 +258,40 @@ the locked bench), one run after another on an otherwise idle machine (load 0.0 
 
 Both are under the 40 s that the sign-off command asks of all runs together. The figures after
 the change have not been taken, because the gated RTL is not built yet.
+
+After gating
+------------
+
+Run 45 is a local build of the gated RTL (commit 684df81 with the ECO's design repair,
+:doc:`power_gating_builds`). The sign-off command's power check gave the partition 13.278 mW and
+the top's own logic 37.351 mW, so the chip draws about 90.46 mW with four partitions; that chip
+figure is a sum, since that run of the chip's check counted no partition. Run 44, the clean build
+of the draft that kept the load conditions, gave 13.120 mW, and 90.376 mW for the whole chip from
+the command itself. All are on the whole workload run.
+
+.. csv-table::
+   :header: "Figure", "Run 39", "Run 45", "Target"
+
+   partition, 18.908, 13.278, at most 15.5
+   top's own logic, 44.667, 37.351, at most 38
+   chip, 120.298, about 90.46, at most 100
+
+In the partition the classes moved as follows, by ``scripts/power_breakdown.py`` on run 45's
+partition, whose class totals equal the command's figures:
+
+.. csv-table::
+   :header: "Class", "Run 39", "Run 45"
+
+   registers, 10.882, 6.708
+   clock tree, 4.385, 2.952
+   combinational, 1.868, 1.845
+   SRAMs, 1.773, 1.772
+   total, 18.908, 13.278
+
+The gated units fell most: the CCK correlator from 2.212 to 0.536 mW, the back end's own banks
+from 1.150 to 0.826 mW, its update stages from 1.239 to 0.044 mW, the decision stage from 0.750
+to 0.173 mW and the register file from 0.815 to 0.095 mW. The chip-rate units that stay ungated
+(chip stage, interpolator, detector) are unchanged within 0.1 mW.
+
+Not run on run 45: the top's breakdown by unit, which needs a chip run that counts the
+partitions; the scenarios after the change; and the bench timing after the change.

@@ -213,13 +213,14 @@ recovery record gives: registers and their clock trees drew 80% of release 1.0.1
 and most of the large banks run on a free clock while they change in under 1% of the cycles
 (:doc:`power_recovery`). The changes add clock gates and nothing else.
 
-- The partition has 27 new gates (commit c88a20d), the top 63 (:doc:`top_clock_gates`, merged
-  at commit c2eb62c).
+- The partition has 26 new gates (commit c88a20d, less the held word's gate taken out at commit
+  32304ae), the top 63 (:doc:`top_clock_gates`, merged at commit c2eb62c).
 - Each gate's enable is its bank's load condition, or a change of its next value for a copy, and
-  also opens while the level's reset is low. Each bank with a load condition keeps it.
-- Both levels are proved equal to release 1.0.1 register by register (``make
-  register-equivalence-demod``, 47 s, and ``make register-equivalence-giresun_rx``, 81 s, on
-  commit c2eb62c), and every unit testbench passes.
+  also opens while the level's reset is low. The load conditions that a first draft also kept in
+  front of the banks were taken out at commit 5b0dae7 (:doc:`power_gating_builds`).
+- Both levels are proved equal to release 1.0.1 at their ports from a reset (``make
+  register-equivalence-demod`` and ``make register-equivalence-giresun_rx``), and every unit
+  testbench passes.
 - The frozen outlines now cap the floorplans, so the dies are those of release 1.0.1.
 
-The RTL is frozen again at commit c2eb62c, the last commit that changes ``rtl/``.
+The RTL is frozen again at commit 5b0dae7, the last commit that changes ``rtl/``.

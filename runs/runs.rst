@@ -22,7 +22,8 @@ them. Run 35 gives the flat check's worst setup and hold and the global router's
 repair. Run 38 gives the flat check's figures on run 36's layout as the check now reads it (each
 corner's own extraction, the Liberty that sign-off reads). Runs 39 and 40 give the figures of the
 sign-off command's whole runs and release bars, with the cells that synthesis gives and that the
-own check ``cells_placed`` counts at placement.
+own check ``cells_placed`` counts at placement. Runs 41 to 45 build the clock gates of release 1.1, and give the sign-off
+command's figures where it ran, whole (run 44) or in part, and the ECO's where it did not.
 
 .. list-table::
    :header-rows: 1
@@ -615,3 +616,63 @@ own check ``cells_placed`` counts at placement.
      - as run 39
      - as run 39
      - :doc:`release_1_0_1`
+   * - 41
+     - both
+     - partition gated, top as release 1.0.1, local build; the sign-off command's slack, clocks, electrical and power
+     - +0.350 partition, +0.250 chip
+     - 0
+     - +0.049 partition, +0.078 chip
+     - n/a
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`power_gating_builds`
+   * - 42
+     - both
+     - both levels gated, local build; outlines grown over the die goals, a trunk branch over its fanout
+     - +0.350 partition, +0.260 chip
+     - 0
+     - +0.049 partition, +0.077 chip
+     - n/a
+     - 0 partition, chip not run
+     - 370,830 partition
+     - 14,242 / not counted partition
+     - not counted
+     - :doc:`power_gating_builds`
+   * - 43
+     - both
+     - as run 42 in the frozen outlines, trunk groups capped at 8 loads, local build to the ECO
+     - +0.532 (ECO, slow)
+     - not run
+     - +0.301 (ECO, slow)
+     - n/a
+     - not run
+     - not run
+     - 14,242 / 16,805 partition, 31,346 top
+     - 52.73% partition, 50.26% top (placed)
+     - :doc:`power_gating_builds`
+   * - 44
+     - both
+     - ``make signoff`` from a clean clone of commit 96b9f16: partition passes all but record, chip fails mutants, slew, levels and record, own checks fail
+     - +0.326 partition, +0.247 chip
+     - 0
+     - +0.072 partition, +0.027 chip
+     - n/a
+     - 0
+     - 369,460 partition, 590,270 chip
+     - 14,242 partition, 27,008 top / 98,566 placed
+     - 54.46% partition, 52.55% top
+     - :doc:`power_gating_builds`
+   * - 45
+     - both
+     - RTL of commit 684df81 (held word ungated, no repeated load conditions), ECO with design repair, local build; slack, clocks, electrical, power, mutants, own layout and four-state checks
+     - +0.276 partition, +0.224 chip
+     - 0
+     - +0.055 partition, +0.092 chip
+     - n/a
+     - not run
+     - not counted
+     - not counted / 94,435 placed
+     - 53.72% partition, 52.17% top
+     - :doc:`power_gating_builds`
