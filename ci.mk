@@ -59,8 +59,8 @@ register-equivalence-giresun_rx: released-rtl
 # count's gate, which changes what the partition's register reads, and must fail.
 MUTANT_EQUIVALENCE_BUILD ?= $(REPO)/build/mutant_equivalence
 
-.PHONY: mutant-equivalence-chip_7 mutant-equivalence-bad_enable
-mutant-equivalence-chip_7 mutant-equivalence-bad_enable: mutant-equivalence-%:
+.PHONY: mutant-equivalence-chip_7 mutant-equivalence-partition_93 mutant-equivalence-bad_enable
+mutant-equivalence-chip_7 mutant-equivalence-partition_93 mutant-equivalence-bad_enable: mutant-equivalence-%:
 	rm -rf $(MUTANT_EQUIVALENCE_BUILD)/$*
 	mkdir -p $(MUTANT_EQUIVALENCE_BUILD)/$*/rtl
 	cp rtl/*.sv $(MUTANT_EQUIVALENCE_BUILD)/$*/rtl/

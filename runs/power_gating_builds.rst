@@ -78,5 +78,22 @@ load conditions that run 45 removes (24, the CORDIC rotation's flush term, which
 partition shows to change no output, and 93, the dropped-event count's condition, which the
 register file's own testbench catches and the locked bench, which drops no event, does not).
 
+On run 45's RTL the sign-off command's mutant check gives the chip 26 of 30 (bar 26) and 19 of
+20 in control logic, and the partition 28 of 30 and 18 of 20. No chip survivor is in the new
+logic. One partition survivor is (control 93, the reset term of the timing detector's sum gate
+stuck active): the gate then opens every cycle, and the sums drift while the detector is idle,
+but every start clears them and the error is read only at the end of a symbol, so no run sees
+it. ``make mutant-equivalence-partition_93`` did not decide it within 300 s, and ``make
+mutant-equivalence-chip_7`` (the CCK mode compare, old logic) not within 600 s. A survivor of
+the draft of run 44, the CORDIC rotation's repeated flush term, was proved to change no output
+with the same target before the repeated conditions were taken out.
+
+The partition's clock excess over its slow view, which the chip's ECO balance adds
+(``ECO_PARTITION_EXCESS``), was measured with ``make partition-excess`` on each corner's own
+extraction: 0.190 ns on run 41, 0.175 ns on run 43, which the flow now uses, and 0.245 ns on run
+45 (fast corner 0.086, 0.076 and 0.102 ns). It moves with each build of the partition by up to
+0.07 ns, so a fixed value trails the layout. Taking it from the built partition in the flow
+itself is open.
+
 Not run on the RTL of run 45: the sign-off command's whole runs, the hand-off and its read test,
 the power scenarios and the bench timing after the change. Those, and the release, are open.
