@@ -17,12 +17,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", type=Path, help="report.json of each level, in order")
     parser.add_argument("--out", type=Path, default=Path("runs/signoff.csv"))
+    parser.add_argument("--new-record", action="store_true",
+                        help="take a report that failed only the record, and the levels check that the "
+                             "partition's record failure carries up, as when the figures change on purpose")
     args = parser.parse_args()
 
     rows = []
     for path in args.reports:
         report = json.loads(path.read_text())
-        if report.get("verdict") != "PASS":
+        failed = sorted(name for name, check in report.get("checks", {}).items() if check.get("status") == "fail")
+        if args.new_record and report.get("verdict") == "FAIL" and failed and set(failed) <= {"record", "levels"}:
+            print(f"{path}: failed only {' and '.join(failed)}, taken as a new record")
+        elif report.get("verdict") != "PASS":
             sys.exit(f"{path}: the verdict is {report.get('verdict')}, not PASS")
         figures = report["figures"]
         for name in SUMMARY:
