@@ -363,7 +363,7 @@ then written afresh at both levels (:doc:`rtl_freeze`), with each gate also open
      - With ``adc_clk`` stopped, the chip's scenario run would count each partition at its workload power (18.9 mW), while the partitions receive no samples.
      - high
      - The partition's scenario is run first, and the chip's run counts each partition at that run's power through a configuration written from the partition's report.
-     - ``make power-scenarios``, the scenario table of the power recovery record (run 39's build: partition 14.16 mW, chip 79.7 mW with ``adc_clk`` stopped)
+     - ``make power-scenarios``, the scenario table of the power recovery record (run 39's build: partition 14.16 mW, chip 79.7 mW with ``adc_clk`` stopped; run 46's build of the gated RTL: 7.853 mW and 46.919 mW)
    * - P-3
      - Before the clock tree a gate's clock pin and its registers' arrive together, so an enable seems to have the whole 7.5 ns. The tree below a gate takes several hundred picoseconds, more than either level's worst setup slack (+0.363 and +0.548 ns).
      - high

@@ -40,6 +40,11 @@ workload run, and the chip's figure counts each partition at its own run's power
      - 13.278
      - 37.351
      - slack, clocks and electrical pass at both levels (setup +0.276 / +0.224 ns, hold +0.055 / +0.092 ns); routed utilization 53.72% and 52.17%
+   * - 46
+     - as run 45, clean build (10a4aa6)
+     - 13.278
+     - 37.350 (chip 90.461)
+     - every check of both whole runs passes but record and the chip's levels check; own checks pass, with the top's utilization open
 
 Run 41 proved the partition's gates on their own. Its partition drew 13.233 mW against 18.908 mW
 in release 1.0.1, and the top, still ungated, 44.58 mW.
@@ -95,5 +100,25 @@ extraction: 0.190 ns on run 41, 0.175 ns on run 43, which the flow now uses, and
 0.07 ns, so a fixed value trails the layout. Taking it from the built partition in the flow
 itself is open.
 
-Not run on the RTL of run 45: the sign-off command's whole runs, the hand-off and its read test,
-the power scenarios and the bench timing after the change. Those, and the release, are open.
+Run 46 is ``make signoff SIGNOFF_THREADS=8`` from a clean clone of commit 10a4aa6, whose layout
+equals run 45's (the same power, slack and placed cells). Both whole runs passed every check but
+``record``, whose figures were release 1.0.1's, and the chip's ``levels`` check, which carries
+the partition's verdict up::
+
+    FAIL  record       14 of 16 items passed
+            fail power_mw: 13.278, recorded as 18.908 (within 0.378)
+            fail wire_length_um: 7.9747e+05, recorded as 7.8024e+05 (within 1.56e+04)
+    SIGNOFF FAIL demod (not signed off): 29 passed; failed: record
+    FAIL  levels       0 of 1 items passed
+    FAIL  record       14 of 17 items passed
+            fail power_mw: 90.461, recorded as 120.3 (within 2.41)
+            fail setup_slack_ns: 0.22399, recorded as 0.54758 (within 0.15)
+            fail wire_length_um: 2.9346e+06, recorded as 2.7988e+06 (within 5.6e+04)
+    SIGNOFF FAIL giresun_rx (not signed off): 29 passed; failed: levels, record
+
+``runs/signoff.csv`` now holds run 46's figures. Every own check passed, with the placed cell
+count, the east column's share (68.6%) and the top's utilization reported open. The power
+scenarios ran on run 46's build (:doc:`power_recovery`).
+
+Not run on the RTL of run 46: the whole runs against the new record, the hand-off and its read
+test, the release bars and the bench timing after the change. Those, and the release, are open.

@@ -262,36 +262,70 @@ the change have not been taken, because the gated RTL is not built yet.
 After gating
 ------------
 
-Run 45 is a local build of the gated RTL (commit 684df81 with the ECO's design repair,
-:doc:`power_gating_builds`). The sign-off command's power check gave the partition 13.278 mW and
-the top's own logic 37.351 mW, so the chip draws about 90.46 mW with four partitions; that chip
-figure is a sum, since that run of the chip's check counted no partition. Run 44, the clean build
-of the draft that kept the load conditions, gave 13.120 mW, and 90.376 mW for the whole chip from
-the command itself. All are on the whole workload run.
+Run 46 is a clean build of the gated RTL (``make signoff`` on commit 10a4aa6, whose layout equals
+run 45's local build, :doc:`power_gating_builds`). The sign-off command's whole runs gave the
+partition 13.278 mW and the chip 90.461 mW, of which 37.350 mW is the top's own logic. Run 44, the
+clean build of the draft that kept the load conditions, gave 13.120 mW and 90.376 mW. All are on
+the whole workload run.
 
 .. csv-table::
-   :header: "Figure", "Run 39", "Run 45", "Target"
+   :header: "Figure", "Run 39", "Run 46", "Target"
 
    partition, 18.908, 13.278, at most 15.5
-   top's own logic, 44.667, 37.351, at most 38
-   chip, 120.298, about 90.46, at most 100
+   top's own logic, 44.667, 37.350, at most 38
+   chip, 120.298, 90.461, at most 100
 
-In the partition the classes moved as follows, by ``scripts/power_breakdown.py`` on run 45's
-partition, whose class totals equal the command's figures:
+By ``scripts/power_breakdown.py`` on run 46, whose class totals equal the command's figures at
+both levels, the classes moved as follows:
 
 .. csv-table::
-   :header: "Class", "Run 39", "Run 45"
+   :header: "Class", "Partition, run 39", "Partition, run 46", "Chip, run 39", "Chip, run 46"
 
-   registers, 10.882, 6.708
-   clock tree, 4.385, 2.952
-   combinational, 1.868, 1.845
-   SRAMs, 1.773, 1.772
-   total, 18.908, 13.278
+   registers, 10.882, 6.708, 25.970, 19.361
+   clock tree, 4.385, 2.952, 9.227, 8.539
+   combinational, 1.868, 1.845, 9.229, 9.185
+   SRAMs and partitions, 1.773, 1.772, 75.633, 53.112
+   pads, 0.000, 0.000, 0.240, 0.265
+   total, 18.908, 13.278, 120.298, 90.461
 
-The gated units fell most: the CCK correlator from 2.212 to 0.536 mW, the back end's own banks
+In the partition the gated units fell most: the CCK correlator from 2.212 to 0.536 mW, the back end's own banks
 from 1.150 to 0.826 mW, its update stages from 1.239 to 0.044 mW, the decision stage from 0.750
 to 0.173 mW and the register file from 0.815 to 0.095 mW. The chip-rate units that stay ungated
-(chip stage, interpolator, detector) are unchanged within 0.1 mW.
+(chip stage, interpolator, detector) are unchanged within 0.1 mW. At the top the register file
+fell from 4.909 to 1.767 mW, the bin router from 4.249 to 1.978 mW, the record FIFOs from 5.560 to
+3.161 mW and the trigger from 0.197 to 0.151 mW, while the channelizer, which already had its
+gates, drew 25.141 mW against 24.728 mW.
 
-Not run on run 45: the top's breakdown by unit, which needs a chip run that counts the
-partitions; the scenarios after the change; and the bench timing after the change.
+.. csv-table::
+   :header: "Top unit", "Registers", "Clock tree", "Combinational", "Total, run 46", "Total, run 39"
+
+   ``u_channelizer``, 13.422, 3.799, 7.920, 25.141, 24.728
+   ``u_host_path.g_fifo``, 1.278, 1.873, 0.009, 3.161, 5.560
+   ``u_adc_capture``, 1.242, 0.527, 0.330, 2.100, 2.141
+   ``u_bin_router``, 0.953, 0.481, 0.544, 1.978, 4.249
+   ``u_registers``, 0.756, 0.977, 0.034, 1.767, 4.909
+   pin registers, 1.138, 0.280, 0.001, 1.420, 1.369
+   ``u_reset_control``, 0.312, 0.124, 0.025, 0.462, 0.448
+   ``u_trigger``, 0.048, 0.101, 0.003, 0.151, 0.197
+
+Not run: the bench timing after the change, which needs an idle machine.
+
+Scenarios
+---------
+
+``make power-scenarios`` runs the sign-off command's power check on two windows of the locked
+bench's runs, the band quiet (the workload run from 650 to 660 us, after its last packet) and
+``adc_clk`` stopped (the ``adc_stop`` run from 107 to 115 us). Each runs on the partition first,
+and the chip's run then counts each partition at that scenario's power. The partition's figure is
+that of ``u_demod0``, counted four times. Before is run 39's build, after is run 46's (a clean
+build of commit 10a4aa6, whose layout equals run 45's). These have no target. Powers are in mW.
+
+.. csv-table::
+   :header: "Scenario", "Partition before", "Partition after", "Chip before", "Chip after"
+
+   workload (whole run), 18.908, 13.278, 120.298, 90.461
+   band quiet, 18.33, 12.007, 105.4, 72.557
+   adc_clk stopped, 14.16, 7.853, 79.7, 46.919
+
+With ``adc_clk`` stopped nothing enters the partitions, so their gates stay closed, and the gated
+banks give back 6.3 mW a partition against 5.6 mW on the workload.

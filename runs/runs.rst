@@ -22,8 +22,8 @@ them. Run 35 gives the flat check's worst setup and hold and the global router's
 repair. Run 38 gives the flat check's figures on run 36's layout as the check now reads it (each
 corner's own extraction, the Liberty that sign-off reads). Runs 39 and 40 give the figures of the
 sign-off command's whole runs and release bars, with the cells that synthesis gives and that the
-own check ``cells_placed`` counts at placement. Runs 41 to 45 build the clock gates of release 1.1, and give the sign-off
-command's figures where it ran, whole (run 44) or in part, and the ECO's where it did not.
+own check ``cells_placed`` counts at placement. Runs 41 to 46 build the clock gates of release 1.1, and give the sign-off
+command's figures where it ran, whole (runs 44 and 46) or in part, and the ECO's where it did not.
 
 .. list-table::
    :header-rows: 1
@@ -674,5 +674,17 @@ command's figures where it ran, whole (run 44) or in part, and the ECO's where i
      - not run
      - not counted
      - not counted / 94,435 placed
+     - 53.72% partition, 52.17% top
+     - :doc:`power_gating_builds`
+   * - 46
+     - both
+     - ``make signoff`` from a clean clone of commit 10a4aa6 (layout equal to run 45's): every check passes but record, and the chip's levels check that carries it; own checks pass with three open items
+     - +0.276 partition, +0.224 chip
+     - 0
+     - +0.055 partition, +0.092 chip
+     - n/a
+     - 0
+     - 361,813 partition, 583,348 chip
+     - 13,557 partition, 25,768 top / 94,435 placed
      - 53.72% partition, 52.17% top
      - :doc:`power_gating_builds`
