@@ -373,7 +373,7 @@ then written afresh at both levels (:doc:`rtl_freeze`), with each gate also open
      - The partition's runs read 41.9 s on a quiet machine and 60 s in a loaded whole run, so a bound on the bench's time could not be held, and would push the gate toward a behavioural model.
      - medium
      - The runs are timed before and after with the bench timing script, on a quiet machine, in both of the sign-off command's builds, and the increase is recorded. The gate stays the kit's cell behind its wrapper.
-     - ``tests/bench/time_runs.sh`` on both sign-off builds; before: partition 29.8 s and chip 34.4 s of model time (the release RTL with the locked bench, load under 0.7); after: not run yet
+     - ``tests/bench/time_runs.sh`` on both sign-off builds; before: partition 29.8 s and chip 34.4 s of model time (the release RTL with the locked bench, load under 0.7); run 47, before and after in turn on an idle machine: partition 28.7 and 30.5 s before, 43.6 to 46.6 s after (about 52% more), chip 29.5 and 32.1 s before, 40.0 to 45.6 s after (about 42% more), over the 40 s that the sign-off command notes; the gate stays the kit's cell
    * - P-5
      - A power bound written as a goal in the sign-off configuration, and then listed as pending, would leave the whole runs open and fail the release bars.
      - medium

@@ -308,7 +308,31 @@ gates, drew 25.141 mW against 24.728 mW.
    ``u_reset_control``, 0.312, 0.124, 0.025, 0.462, 0.448
    ``u_trigger``, 0.048, 0.101, 0.003, 0.151, 0.197
 
-Not run: the bench timing after the change, which needs an idle machine.
+Bench timing after the change
+-----------------------------
+
+Run 47 built the sign-off command's bench at both levels (``signoff run ... --only bench``) on
+commit e192315, the gated RTL frozen at commit 5b0dae7, and again on commit 5b7a6d6, release
+1.0.1's RTL, and the bench timing script timed each build's runs one after another on an
+otherwise idle machine (one-minute load 0.1 to 1.3, falling from the bench builds), before and
+after in turn, twice::
+
+    TIME_BINARY=build/signoff/bench_after_demod/bench/obj/bench tests/bench/time_runs.sh build/bench_after/demod
+
+Model time in seconds over all twelve runs; the outputs are in ``runs/bench_timing_run47/``:
+
+.. csv-table::
+   :header: "Build", "Before (5b7a6d6)", "After (e192315)", "Increase"
+
+   partition, "28.691, 30.547", "44.452, 43.559, 44.881, 46.645", about 52%
+   chip, "32.121, 29.490", "45.572, 40.006, 45.095, 44.228", about 42%
+
+The longest run is ``adc_stop`` at both levels (4.8 to 5.1 s before, 6.8 to 8.4 s after). Both
+builds now take over the 40 s that the sign-off command notes as its limit for a quick gate-level
+simulation and mutant check; the command reports it as a note (``the runs took 48 s in all``) and
+its bench check passes. The clock gates stay the kit's cell behind the ``clock_gate`` wrapper,
+as the plan and finding P-4 require. The cause of the increase was not profiled: the gated RTL
+adds the gate cells' latches, one clock net per gate and the enables' comparisons of copies.
 
 Scenarios
 ---------
