@@ -53,6 +53,77 @@ if {$::env(ECO_CLOCK_TCL) ne ""} {
 # estimate did not (run 44: scan_en at six clock gates' test pins, 3.31 ns against 2.507 ns).
 repair_design
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+proc ::cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getMaster]
+    if {[$cell getType] eq "CORE"} {
+      set area [expr {$area + [$cell getWidth] * double([$cell getHeight])}]
+    }
+  }
+  return [expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+}
+
+# POWER RECOVERY
+# The cells ahead of every asynchronous reset or set pin, back to the registers and pads, keep
+# their sizes: a weaker driver on a long reset net lets a neighbour's edge couple a glitch onto it.
+proc ::reset_cone {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B core_rst_n} && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  set cone {}
+  array set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[info exists seen([$net getId])]} {
+      continue
+    }
+    set seen([$net getId]) 1
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {![$iterm isOutputSignal] || [$master getType] ne "CORE" || [$driver isDoNotTouch]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        continue
+      }
+      lappend cone $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cone]
+}
+if {$::env(ECO_RECOVER_POWER) > 0} {
+  set held [::reset_cone]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  set before [::cell_area]
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_MARGIN)
+  set after [::cell_area]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  puts "ECO recovery: [llength $held] cells ahead of reset and set pins held"
+
+  # A smaller driver has a lower capacitance limit and a slower edge, so the limits and hold are
+  # repaired again.
+  repair_design
+  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  puts [format "ECO recovery: cell area %.0f -> %.0f um2, %.0f um2 with the design and hold repairs after it" $before $after [::cell_area]]
+}
 set standing {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -301,10 +301,14 @@ foreach inst [$block getInsts] {
 }
 source $::env(FLOW_DIR)/modes.tcl
 set_mode shift
-foreach mux [$block getInsts] {
-  if {![string match *_clock_mux.u_cell [$mux getName]]} {
-    continue
+# The muxes are listed first, since moving a mux's feed removes the cells left without a load.
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[string match *_clock_mux.u_cell [$inst getName]]} {
+    lappend muxes $inst
   }
+}
+foreach mux $muxes {
   set input [$mux findITerm A1]
   set leaf [$input getNet]
   set pins [::tap_registers [[$mux findITerm X] getNet]]
@@ -416,10 +420,14 @@ foreach inst [$block getInsts] {
     lappend feeds [[$inst findITerm X] getNet]
   }
 }
-foreach mux [$block getInsts] {
-  if {![string match *_clock_mux.u_cell [$mux getName]]} {
-    continue
+# The muxes are listed first, since moving a mux's feed removes the cells left without a load.
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[string match *_clock_mux.u_cell [$inst getName]]} {
+    lappend muxes $inst
   }
+}
+foreach mux $muxes {
   set input [$mux findITerm A1]
   set pins [::tap_registers [[$mux findITerm X] getNet]]
   set before [::mean_arrival $pins]
