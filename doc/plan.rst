@@ -502,19 +502,6 @@ Resets and clock stops
   on a clock that stops, so a stop of ``adc_clk`` or ``host_clk`` changes
   nothing here.
 
-Cell sizes and ties at the top
-  The top's gates and their comparisons of copies add about 8,600 um2 of
-  cells, which takes the top's routed utilization over its 52% target in
-  release 1.0.1's die. Two changes of the top's flow give area back without
-  touching the logic. The FIFO SRAMs' 1,016 constant inputs share tie cells:
-  each SRAM's pins of one value, in order along its edge, go up to 8 to a tie
-  (the kit's fanout limit) within 40 um, where each pin had its own tie. After
-  the ECO's repair, the setup slack beyond 0.1 ns on the top's paths is given
-  back as smaller cells (the flow's power recovery), except ahead of reset
-  and set pins, and the ECO then repairs slew, capacitance and hold again
-  before it routes. The recovery also lowers the top's power. The partition's
-  flow is unchanged.
-
 Scenarios
   Beside the workload, power is measured on two windows of the bench's runs:
   the band quiet (the workload run after its last packet, 650 to 660 us) and

@@ -19,12 +19,6 @@ ECO_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 Top
 ECO_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.03
-# After the repair, the slack beyond ECO_RECOVER_MARGIN on the chip's paths is given back as
-# smaller cells (power and area; percent of the paths with slack), and hold is repaired again.
-# The margin is twice the setup repair's, for the up to 0.05 ns between the ECO's slack and the
-# sign-off command's.
-ECO_RECOVER_POWER = 100
-ECO_RECOVER_MARGIN = 0.1
 # Before the repair the chip's clock branches are balanced again on the routed extraction. The
 # partition's views are written from its extraction at unit capacitance, while sign-off and the
 # flat check take each corner's own, so the flat insertion from a partition's core_clk pin to the
@@ -53,7 +47,7 @@ giresun_rx-eco: giresun_rx-signoff-db
 	  env ECO_DB=$(giresun_rx_RESULTS)/6_final.odb ECO_SPEF=$(ECO_DIR)/routed.spef ECO_DIR=$(ECO_DIR) \
 	    ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	    ECO_CAPACITANCE_SCALE="$(ECO_CAPACITANCE_SCALE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) ECO_CLOCK_TCL=$(ECO_CLOCK_TCL) ECO_PARTITION_EXCESS=$(ECO_PARTITION_EXCESS) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SRAM=$(SRAM) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_TCL=$(ECO_CLOCK_TCL) ECO_PARTITION_EXCESS=$(ECO_PARTITION_EXCESS) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SRAM=$(SRAM) \
 	    PARTITION_VIEWS=$(VIEWS) CORNERS="slow typ fast" SLOW_LIB_FILES="$(ECO_LIBS_slow)" \
 	    TYP_LIB_FILES="$(ECO_LIBS_typ)" FAST_LIB_FILES="$(ECO_LIBS_fast)" \
 	    LEVEL_SDC=$(REPO)/$(GIRESUN_RX_SDC) LEVEL_SHIFT_SDC=$(REPO)/constraints/giresun_rx_shift.sdc \

@@ -1,7 +1,7 @@
 Builds of the gated RTL
 =======================
 
-Runs 41 to 45 built the clock gates of release 1.1 (:doc:`power_recovery`, the plan's Power
+Runs 41 to 45 and 48 built the clock gates of release 1.1 (:doc:`power_recovery`, the plan's Power
 section) through the flow and parts of sign-off. Runs 41 to 43 and 45 are builds of the working
 tree, run 44 is ``make signoff SIGNOFF_THREADS=8`` from a clean clone of commit 96b9f16. The
 flow's stages ran at 6 or 8 threads. Power is the sign-off command's ``power_mw`` on the whole
@@ -45,6 +45,11 @@ workload run, and the chip's figure counts each partition at its own run's power
      - 13.278
      - 37.350 (chip 90.461)
      - every check of both whole runs passes but record and the chip's levels check; own checks pass, with the top's utilization open
+   * - 48
+     - as run 46; the top's SRAM ties shared and the ECO's power recovery (968a14a), taken back
+     - 13.278 (run 46's partition)
+     - 37.305
+     - top routed at 51.62%, chip setup +0.085 ns; own check kit_revision fails at the kit's revision 0.1.4 (-0.199 ns)
 
 Run 41 proved the partition's gates on their own. Its partition drew 13.233 mW against 18.908 mW
 in release 1.0.1, and the top, still ungated, 44.58 mW.
@@ -122,3 +127,46 @@ scenarios ran on run 46's build (:doc:`power_recovery`).
 
 Not run on the RTL of run 46: the whole runs against the new record, the hand-off and its read
 test, the release bars and the bench timing after the change. Those, and the release, are open.
+
+Run 48: the top's area
+----------------------
+
+The top's routed utilization was the last open target of the change (52.17% on run 46, against
+52%). Run 48 is the third attempt, and changed only the top's flow, with the partition's build
+kept from run 46.
+
+- The FIFO SRAMs' 1,016 constant inputs had a tie cell each, 7.26 um2 apiece. They were shared:
+  each SRAM's pins of one value, in order along its edge, up to 8 within 40 um to a tie, which
+  kept 168 ties and removed 848. The first trial left the shared nets free, and the timing
+  repair after legalization gave every pin its own tie again, so the shared nets were then set
+  dont_touch.
+- After its repair, the chip's ECO gave the setup slack beyond 0.1 ns back as smaller cells, with
+  the 1,237 cells ahead of reset and set pins held, and then repaired slew, capacitance and hold
+  again with the first repair's setup margin. It resized 1,269 cells, 1,073 of them down::
+
+      ECO recovery: cell area 573243 -> 569729 um2, 569874 um2 with the design and hold repairs after it
+      ECO repaired, slow       setup   0.099 ns, hold   0.302 ns
+      ECO repaired, fast       setup   3.503 ns, hold   0.092 ns
+
+The top routed with no violation at 51.62% (572,971 um2 of cells, own check ``layout_targets``),
+and the sign-off command's placement, routing, power, slack, electrical, clocks and constraints
+checks passed on the local build (``--only``), with the chip's setup at +0.085 ns against
++0.224 ns on run 46. The top's own logic read 37.305 mW against 37.350 mW, so the recovery gave
+little power. A clean build of commit 968a14a gave the same layout, and its own checks failed
+``kit_revision``, which times the chip with the kit's cells of revision 0.1.4::
+
+    chip       slow   func      0.085  -0.199   0.302   0.216   0.699   0.597   0.508   0.503
+    0.1.4 chip slow func worst setup -0.199 ns from u_channelizer.g_unit[2].line_moved$_DFF_PN0_/Q (clock 3.327) to u_channelizer.branch_i[32]$_DFF_PN0_/D (clock 2.845), 28 stages, data 6.693, costliest _34907_/Y (sg13g2_a22oi_1) 0.511
+
+The recovery had taken the channelizer's paths down to 0.1 ns at revision 0.1.3, and revision
+0.1.4 is slower on them by up to 0.28 ns. Without the recovery, the placement with shared ties
+ended its ECO at +0.058 ns: before the ECO, its routed shift mode missed removal by 1.287 ns from
+the ``rst_n`` pad to the SPI slave's registers, whose muxed clock the balance delays by five cells
+to about 3.4 ns, and its ECO, with 227 hold buffers, left the functional setup at +0.058 ns
+(+0.146 ns before the ECO). Run 46's placement, rebuilt locally after the change was taken back
+(the same 583,348 um2 of cells), misses that removal by 2.426 ns before its ECO and ends it at
++0.291 ns of setup (+0.215 ns before), so the loss of setup on the new placement is not that
+path's alone; its cause was not traced. Both changes were taken back, and the item stays open with
+run 46's figure and this third attempt. A review of the change
+had also found a repeater on the ``rst_n`` pad net that the recovery weakened, which the held
+reset cone then fixed.

@@ -22,8 +22,9 @@ them. Run 35 gives the flat check's worst setup and hold and the global router's
 repair. Run 38 gives the flat check's figures on run 36's layout as the check now reads it (each
 corner's own extraction, the Liberty that sign-off reads). Runs 39 and 40 give the figures of the
 sign-off command's whole runs and release bars, with the cells that synthesis gives and that the
-own check ``cells_placed`` counts at placement. Runs 41 to 46 build the clock gates of release 1.1, and give the sign-off
+own check ``cells_placed`` counts at placement. Runs 41 to 46 and 48 build the clock gates of release 1.1, and give the sign-off
 command's figures where it ran, whole (runs 44 and 46) or in part, and the ECO's where it did not.
+Run 47 timed the bench.
 
 .. list-table::
    :header-rows: 1
@@ -687,4 +688,28 @@ command's figures where it ran, whole (runs 44 and 46) or in part, and the ECO's
      - 361,813 partition, 583,348 chip
      - 13,557 partition, 25,768 top / 94,435 placed
      - 53.72% partition, 52.17% top
+     - :doc:`power_gating_builds`
+   * - 47
+     - both
+     - bench timing: the sign-off command's bench builds of release 1.0.1's RTL and the gated RTL, timed in turn on an idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power_recovery`
+   * - 48
+     - chip
+     - commit 968a14a, local and clean builds of the top (partition of run 46): SRAM ties shared, ECO power recovery; sign-off command's placement, routing, power, slack, electrical, clocks and constraints pass; own check kit_revision fails at revision 0.1.4 (-0.199 ns); taken back
+     - +0.085 chip
+     - 0
+     - +0.092 chip
+     - n/a
+     - 0
+     - 572,971 chip
+     - 25,768 top / 93,555 placed
+     - 51.62% top
      - :doc:`power_gating_builds`
