@@ -24,7 +24,7 @@ corner's own extraction, the Liberty that sign-off reads). Runs 39 and 40 give t
 sign-off command's whole runs and release bars, with the cells that synthesis gives and that the
 own check ``cells_placed`` counts at placement. Runs 41 to 46 and 48 build the clock gates of release 1.1, and give the sign-off
 command's figures where it ran, whole (runs 44 and 46) or in part, and the ECO's where it did not.
-Run 47 timed the bench.
+Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars.
 
 .. list-table::
    :header-rows: 1
@@ -713,3 +713,28 @@ Run 47 timed the bench.
      - 25,768 top / 93,555 placed
      - 51.62% top
      - :doc:`power_gating_builds`
+   * - 49
+     - both
+     - release 1.1's build: ``make signoff`` and ``make handoff`` from a clean clone of commit cb9136c (layout equal to run 46's); both whole runs SIGNOFF PASS, own checks pass with three open items, read test passes
+     - +0.276 partition, +0.224 chip
+     - 0
+     - +0.055 partition, +0.092 chip
+     - n/a
+     - 0
+     - 361,813 partition, 583,348 chip
+     - 13,557 partition, 25,768 top / 94,435 placed
+     - 53.72% partition, 52.17% top
+     - :doc:`release_1_1`
+   * - 50
+     - both
+     - release bars on run 49's build: SIGNOFF PASS at both levels
+     - as run 49
+     - 0
+     - as run 49
+     - n/a
+     - 0
+     - as run 49
+     - as run 49
+     - as run 49
+     - :doc:`release_1_1`
+
