@@ -156,6 +156,7 @@ module demod (
 
   logic        chunk_valid;
   logic [31:0] chunk_word;
+  logic        chunk_load;
   logic        crc_decision;
 
   demod_back u_back (
@@ -175,6 +176,7 @@ module demod (
     .mode_value       (mode_value),
     .chunk_valid      (chunk_valid),
     .chunk_word       (chunk_word),
+    .chunk_load       (chunk_load),
     .crc_decision     (crc_decision),
     .packet_open      (packet_open),
     .state_valid      (state_valid),
@@ -184,18 +186,23 @@ module demod (
   );
 
   // EAST AND WEST OUTPUT PIN REGISTERS
-  // The data registers are clocked only when their word changes. Each gate
-  // also opens while rst_n is low, so that a simulation that starts in reset
-  // resets them at a clock edge.
+  // The output word copies the back end's gated chunk word, so it loads one cycle after the chunk
+  // word loads. The read data keeps a comparison, because a delayed enable there leaves the
+  // equivalence proof without a relation, since its source may load an unchanged value. Each
+  // gate also opens while rst_n is low, so that a simulation that starts in reset resets them at
+  // a clock edge.
 
+  logic out_word_due;         // chunk word loaded a cycle ago
   logic rdata_clk;
   logic out_word_clk;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_word_due <= 1'b0;
     end else begin
       out_valid <= chunk_valid;
+      out_word_due <= chunk_load;
     end
   end
 
@@ -216,7 +223,7 @@ module demod (
 
   clock_gate u_out_word_gate (
     .clk         (core_clk),
-    .enable      (chunk_word != out_word || !rst_n),
+    .enable      (out_word_due || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_word_clk)
   );

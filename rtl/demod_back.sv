@@ -16,6 +16,7 @@ module demod_back (
   output logic [2:0]  mode_value,
   output logic        chunk_valid,
   output logic [31:0] chunk_word,
+  output logic        chunk_load,        // chunk_word loads at the next edge
   output logic        crc_decision,
   output logic [3:0]  packet_open,
   output logic [3:0]  state_valid,
@@ -382,9 +383,13 @@ module demod_back (
     end
   end
 
+  // The word follows a mux of several banks and has no load condition of its own, so it keeps a
+  // comparison.
+  assign chunk_load = chunk_next != chunk_word;
+
   clock_gate u_chunk_gate (
     .clk         (clk),
-    .enable      (chunk_next != chunk_word || !rst_n),
+    .enable      (chunk_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (chunk_clk)
   );
