@@ -8,6 +8,7 @@ register_equivalence = env SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) PYTHON=
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS)" \
   $(TOOLS_DIR)/register_equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" "$(7)" "$(abspath $(8))" "$(abspath $(9))"
 
-# The partition's proof takes about two minutes on four threads, the chip's about one.
-REGISTER_EQUIVALENCE_WALL_S_demod ?= 300
-REGISTER_EQUIVALENCE_WALL_S_giresun_rx ?= 600
+# On four threads the partition's proof takes about five minutes and the chip's about ten, and up
+# to fifteen each through a middle release.
+REGISTER_EQUIVALENCE_WALL_S_demod ?= 900
+REGISTER_EQUIVALENCE_WALL_S_giresun_rx ?= 1200

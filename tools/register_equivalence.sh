@@ -51,6 +51,14 @@ if [ "$golden" = netlist ]; then
   synthesize released "$released"
 fi
 
+# A middle release, where given, stands between the two as the checker's hint: the proof then
+# goes from the released design to the middle one and on to the new one, and believes nothing
+# in between.
+middle=${REGISTER_EQUIVALENCE_MIDDLE:-}
+if [ -n "$middle" ] && [ "$golden" = netlist ]; then
+  synthesize middle "$middle"
+fi
+
 # REFERENCE
 lib_args=()
 for lib in $liberty; do
@@ -95,6 +103,23 @@ else
   $strip "$work/synth/released/$top.v" "$work/golden/$top.v" --top "$top" --port scan_out --pads-as sg13g2_buf_1
 fi
 $strip "$work/synth/new/$top.v" "$work/candidate/$top.v" --top "$top" --port scan_out --pads-as sg13g2_buf_1
+
+rm -rf "$work/hints"
+if [ -n "$middle" ]; then
+  mkdir -p "$work/hints"
+  if [ "$golden" = rtl ]; then
+    # shellcheck disable=SC2086
+    "$synth_exe" ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+      -o "$work/hints/written.v" --findings "$work/hints/findings.txt" $middle > "$work/middle_reference.log" 2>&1
+    rm -f "$work/hints/written.v.boxes"
+    $strip "$work/hints/written.v" "$work/hints/body.v" --top "$top" --pads-as sg13g2_buf_1
+  else
+    $strip "$work/synth/middle/$top.v" "$work/hints/body.v" --top "$top" --port scan_out --pads-as sg13g2_buf_1
+  fi
+  cat "$work/hints/body.v" "$work/golden/boxes.v" > "$work/hints/middle.v"
+  rm -f "$work/hints/body.v" "$work/hints/written.v"
+  printf 'middle release middle.v %s\nguide release\n' "$top" > "$work/hints/hints.lec"
+fi
 
 # Against the RTL a register that resets to 1 pairs only as its complement, and the checker takes
 # that only where every clear comes plainly from one input or synchronizer. The kit muxes of the
@@ -192,6 +217,8 @@ quoted() {
   echo "control_rule: off"
   if [ "$golden" = rtl ] && [ "${REGISTER_EQUIVALENCE_MODE:-strict}" != reset ]; then
     echo "hints: ['stages']"
+  elif [ -n "$middle" ]; then
+    echo "hints: ['hints']"
   fi
   echo "threads: ${THREADS:-4}"
   echo "budget_wall_s: ${REGISTER_EQUIVALENCE_WALL_S:-300}"
