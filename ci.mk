@@ -24,33 +24,51 @@ function-check:
 	signoff run signoff/giresun_rx.toml -j 12 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_giresun_rx
 	signoff run signoff/demod.toml --only lock,design --out $(SIGNOFF_OUT)/ci_demod
 
-# REGISTER EQUIVALENCE WITH RELEASE 1.0.1
-# Each level's new RTL against the released RTL, register by register, with clock gates read as
-# load enables. The chip's released side is its synthesized netlist, proved equal to its RTL.
+# REGISTER EQUIVALENCE WITH THE RELEASES
+# Each level's new RTL against a released RTL, with clock gates read as load enables. The chip's
+# released side is its synthesized netlist, proved equal to its RTL. A gated bank loads its next
+# value on every gated edge, and its gate also opens in reset, so the levels are proved at their
+# ports from a reset; strict keeps the proof register by register, which release 1.0.1's own RTL
+# passes. The proof against release 1.0.1 goes through release 1.1 (MIDDLE_COMMIT), because the
+# checker relates a delayed enable only to the comparison that it replaced.
 RELEASED_COMMIT = 43dbfd1
-# The gated banks load their next value on every gated edge, and their gates also open in reset,
-# so the register-by-register proof sees a difference in the reset states that the clear hides.
-# The levels are therefore proved at their ports from a reset; strict keeps the proof register by
-# register, which release 1.0.1's own RTL passes.
+MIDDLE_COMMIT = cb9136c
 REGISTER_EQUIVALENCE_MODE ?= reset
 REGISTER_EQUIVALENCE_BUILD ?= $(REPO)/build/register_equivalence
 RELEASED_FILES = $(shell git -C $(REPO) ls-tree --name-only $(RELEASED_COMMIT) rtl/)
 DEMOD_RELEASED_RTL = $(filter rtl/demod%.sv,$(RELEASED_FILES)) $(WRAPPERS)
 GIRESUN_RX_RELEASED_RTL = $(filter-out rtl/demod_%.sv,$(filter %.sv,$(RELEASED_FILES)))
+MIDDLE_FILES = $(if $(MIDDLE_COMMIT),$(shell git -C $(REPO) ls-tree --name-only $(MIDDLE_COMMIT) rtl/))
+DEMOD_MIDDLE_RTL = $(filter rtl/demod%.sv,$(MIDDLE_FILES)) $(if $(MIDDLE_COMMIT),$(WRAPPERS))
+GIRESUN_RX_MIDDLE_RTL = $(filter-out rtl/demod_%.sv,$(filter %.sv,$(MIDDLE_FILES)))
 REGISTER_EQUIVALENCE_TOP_LIBS = $(STDCELL_SLOW) $(IO_SLOW) $(SRAM_SLOW)
 
-.PHONY: released-rtl register-equivalence-demod register-equivalence-giresun_rx
+.PHONY: released-rtl register-equivalence-demod register-equivalence-giresun_rx register-equivalence
 released-rtl:
-	rm -rf $(REGISTER_EQUIVALENCE_BUILD)/released
-	mkdir -p $(REGISTER_EQUIVALENCE_BUILD)/released
+	rm -rf $(REGISTER_EQUIVALENCE_BUILD)/released $(REGISTER_EQUIVALENCE_BUILD)/middle
+	mkdir -p $(REGISTER_EQUIVALENCE_BUILD)/released $(REGISTER_EQUIVALENCE_BUILD)/middle
 	git -C $(REPO) archive $(RELEASED_COMMIT) rtl | tar -x -C $(REGISTER_EQUIVALENCE_BUILD)/released
+	$(if $(MIDDLE_COMMIT),git -C $(REPO) archive $(MIDDLE_COMMIT) rtl | tar -x -C $(REGISTER_EQUIVALENCE_BUILD)/middle)
 
 register-equivalence-demod: released-rtl
-	env REGISTER_EQUIVALENCE_MODE=$(REGISTER_EQUIVALENCE_MODE) $(call register_equivalence,$(REGISTER_EQUIVALENCE_BUILD)/demod,demod,rtl,$(DEMOD_CLOCKS),$(DEMOD_RESETS),$(DEMOD_SYNTH_LIBS),$(DEMOD_BOXES),$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/released/,$(DEMOD_RELEASED_RTL)),$(DEMOD_RTL),$(DEMOD_SDC),$(DEMOD_LEFS))
+	env REGISTER_EQUIVALENCE_MODE=$(REGISTER_EQUIVALENCE_MODE) \
+	  REGISTER_EQUIVALENCE_MIDDLE="$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/middle/,$(DEMOD_MIDDLE_RTL))" \
+	  $(call register_equivalence,$(REGISTER_EQUIVALENCE_BUILD)/demod,demod,rtl,$(DEMOD_CLOCKS),$(DEMOD_RESETS),$(DEMOD_SYNTH_LIBS),$(DEMOD_BOXES),$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/released/,$(DEMOD_RELEASED_RTL)),$(DEMOD_RTL),$(DEMOD_SDC),$(DEMOD_LEFS))
 
 # The partition is a box here, so the chip is synthesized without the partition's views.
 register-equivalence-giresun_rx: released-rtl
-	env REGISTER_EQUIVALENCE_MODE=$(REGISTER_EQUIVALENCE_MODE) $(call register_equivalence,$(REGISTER_EQUIVALENCE_BUILD)/giresun_rx,giresun_rx,netlist,$(GIRESUN_RX_CLOCKS),$(GIRESUN_RX_RESETS),$(REGISTER_EQUIVALENCE_TOP_LIBS),$(GIRESUN_RX_BOXES),$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/released/,$(GIRESUN_RX_RELEASED_RTL)),$(GIRESUN_RX_RTL),$(GIRESUN_RX_SDC),$(CELL_LEFS) $(IO_LEFS))
+	env REGISTER_EQUIVALENCE_MODE=$(REGISTER_EQUIVALENCE_MODE) \
+	  REGISTER_EQUIVALENCE_MIDDLE="$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/middle/,$(GIRESUN_RX_MIDDLE_RTL))" \
+	  $(call register_equivalence,$(REGISTER_EQUIVALENCE_BUILD)/giresun_rx,giresun_rx,netlist,$(GIRESUN_RX_CLOCKS),$(GIRESUN_RX_RESETS),$(REGISTER_EQUIVALENCE_TOP_LIBS),$(GIRESUN_RX_BOXES),$(addprefix $(REGISTER_EQUIVALENCE_BUILD)/released/,$(GIRESUN_RX_RELEASED_RTL)),$(GIRESUN_RX_RTL),$(GIRESUN_RX_SDC),$(CELL_LEFS) $(IO_LEFS))
+
+# Both levels against release 1.1 alone and against release 1.0.1 through release 1.1, each in a
+# folder of its own.
+register-equivalence:
+	status=0; for level in demod giresun_rx; do \
+	  $(MAKE) register-equivalence-$$level RELEASED_COMMIT=$(MIDDLE_COMMIT) MIDDLE_COMMIT= \
+	    REGISTER_EQUIVALENCE_BUILD=$(REGISTER_EQUIVALENCE_BUILD)/release_1_1 || status=1; \
+	  $(MAKE) register-equivalence-$$level REGISTER_EQUIVALENCE_BUILD=$(REGISTER_EQUIVALENCE_BUILD)/release_1_0_1 || status=1; \
+	done; exit $$status
 
 # MUTANT EQUIVALENCE
 # A survivor of the sign-off command's mutant check that its proof leaves undecided is proved on
