@@ -26,6 +26,7 @@ export PDN_TCL = $(FLOW_DIR)/demod/pdn.tcl
 # PLACEMENT
 # The outline already holds utilization at 54%, so the placer may spread cells to 60%.
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
 
 # CLOCK TREE
 # Repair after the tree times the shift mode beside the functional one.

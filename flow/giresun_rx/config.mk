@@ -33,7 +33,7 @@ export PDN_TCL = $(FLOW_DIR)/giresun_rx/pdn.tcl
 # Pads drive the ports, so the placer adds no port buffers.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.58
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/giresun_rx/sram_ties.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
 # The repair of slew and capacitance keeps a fifth below the limits, because a drive-1 buffer
 # that the global-route repair left on a FIFO data net came to 422 fF in sign-off's extraction,
 # against the 300 fF limit.

@@ -1,0 +1,119 @@
+# SRAM TIES
+# The SRAMs' constant inputs (the BIST port, port B's write side, the byte masks, the delay pins,
+# and in the partition a few unused address and data bits) number 1,016 at the top and 522 in a
+# partition, and the stock flow gives each its own tie cell.
+# Here, before legalization, each SRAM's pins of one value are taken in order along its edge, and
+# up to 8 of them (the kit's fanout limit) within 40 um share one tie; pins of other nets may lie
+# between them. The other ties go with their nets. The shared nets are set dont_touch, since the
+# later timing repairs would otherwise give every pin its own tie again.
+#
+# Global placement also spreads the ties, and at the top legalization then dropped them into the
+# columns, up to 1.4 mm from their pins, where 470 of their nets crowded the north band and the
+# east column. Each kept tie goes beside its group's pins, just outside the SRAM's halo, before
+# legalization. A fenced band keeps out every cell of no group, so a tie that lands in one joins
+# the band's group.
+source $::env(PLAN_TCL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tie_fanout 8
+set tie_span [expr {40 * $dbu}]
+foreach macro $::plan_macros {
+  lassign $macro name x y orientation halo
+  set ::sram_halo([string map {\\ {}} $name]) [expr {round([lindex $halo 1] * $dbu)}]
+}
+
+# Each tie whose only load is one SRAM pin, listed under the SRAM and the tie's cell.
+set found 0
+array set pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set sram [$load getInst]
+    if {[[$sram getMaster] getName] ne $::env(SRAM)} {
+      continue
+    }
+    lassign [$load getAvgXY] ok x y
+    if {!$ok} {
+      error "SRAM ties: no place for pin [[$load getMTerm] getName] of [$sram getName]"
+    }
+    lappend pins([$sram getName],$master) [list $x $y $inst $net $load]
+    incr found
+  }
+}
+
+set kept 0
+set removed 0
+foreach key [lsort [array names pins]] {
+  set sram [$block findInst [lindex [split $key ,] 0]]
+  set box [$sram getBBox]
+  set halo $::sram_halo([string map {\\ {}} [$sram getName]])
+  # Groups along the edge: a new group starts at the fanout limit or past the span.
+  set groups {}
+  set group {}
+  foreach pin [lsort -integer -index 0 $pins($key)] {
+    if {[llength $group] == $tie_fanout
+        || ([llength $group] > 0 && [lindex $pin 0] - [lindex $group 0 0] > $tie_span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+  }
+  lappend groups $group
+  foreach group $groups {
+    lassign [lindex $group 0] x0 y0 keeper keeper_net
+    set sum 0
+    foreach pin $group {
+      lassign $pin x y inst net load
+      incr sum $x
+      if {$inst eq $keeper} {
+        continue
+      }
+      $load disconnect
+      $load connect $keeper_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set x [expr {$sum / [llength $group]}]
+    if {$y0 < ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMin] - $halo - [[$keeper getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    $keeper setLocation $x $y
+    $keeper_net setDoNotTouch 1
+    foreach region_group [$block getGroups] {
+      set region [$region_group getRegion]
+      if {$region eq "NULL"} {
+        continue
+      }
+      foreach area [$region getBoundaries] {
+        if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+          $region_group addInst $keeper
+        }
+      }
+    }
+    incr kept
+  }
+}
+if {$found == 0} {
+  error "SRAM ties: no tie with an SRAM pin as its only load"
+}
+puts "SRAM ties: $found pins, $kept ties kept beside their pins, $removed removed"
