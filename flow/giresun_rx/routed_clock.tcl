@@ -88,6 +88,50 @@ proc ::size_cell {cell pins target measure} {
   return [list [$measure $pins] $best]
 }
 
+# LAUNCH SLACK
+# A branch's chain also delays every path that its cells launch, while the branch that captures
+# such a path may take no chain at all, because chains come in whole cells of 0.13 ns or more.
+# The balance alone took the chip's worst setup slack from +0.146 to +0.048 ns this way (shared
+# SRAM ties, u_registers.read_data). Each chain is therefore held within the worst setup slack
+# of the cells behind its branch (registers, SRAMs and partitions, in both modes), less the
+# chip's worst slack before the balance and 0.1 ns, since a chain at a tap's input was measured
+# up to 0.08 ns slower than its cells' median delays.
+proc ::launch_slack {net} {
+  set slack 1.0e6
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $::env(CLOCK_GATE_CELL)} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+        continue
+      } elseif {[regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+        continue
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set value [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        if {[string is double -strict $value]} {
+          set slack [expr {min($slack, $value)}]
+        }
+      }
+    }
+  }
+  return $slack
+}
+
 # The balance runs in a procedure of its own, because the ECO script that sources it keeps
 # variables of the same names.
 proc ::balance_routed_clocks {} {
@@ -103,23 +147,31 @@ proc ::balance_routed_clocks {} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[regexp {^clock_tap_[a-z]+_[a-z]+_[0-9]+$} $name]} {
-      set pins [::tap_registers [[$inst findITerm X] getNet]]
+      set net [[$inst findITerm X] getNet]
+      set pins [::tap_registers $net]
       if {[llength $pins]} {
-        lappend branches [list [$inst findITerm A] $name [::mean_arrival $pins]]
+        lappend branches [list [$inst findITerm A] $name [::mean_arrival $pins] [::launch_slack $net]]
       }
     } elseif {$master eq $::env(CLOCK_GATE_CELL)} {
-      set pins [::tap_registers [[$inst findITerm GCLK] getNet]]
+      set net [[$inst findITerm GCLK] getNet]
+      set pins [::tap_registers $net]
       if {[llength $pins]} {
-        lappend branches [list [$inst findITerm CLK] [string map {. _} $name] [::mean_arrival $pins]]
+        lappend branches [list [$inst findITerm CLK] [string map {. _} $name] [::mean_arrival $pins] [::launch_slack $net]]
       }
     } elseif {[[$inst getMaster] isBlock] && $master ne $::env(SRAM)} {
       set pin [get_pins $name/core_clk]
       set tap [$block findInst clock_tap_$name]
       set insertion [::view_insertion $::env(PARTITION_VIEWS)/${master}_slow.lib [get_property $pin slew_max_rise]]
       set insertion [expr {$insertion + $::env(ECO_PARTITION_EXCESS)}]
-    lappend branches [list [$tap findITerm A] [$tap getName] [expr {[get_property $pin arrival_max_rise] + $insertion}]]
+      set slack [::launch_slack [[$tap findITerm X] getNet]]
+      lappend branches [list [$tap findITerm A] [$tap getName] [expr {[get_property $pin arrival_max_rise] + $insertion}] $slack]
     }
   }
+  set worst 1.0e6
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [worst_slack -max -scene [get_name $scene]])}]
+  }
+  set floor [expr {max($::env(ECO_SETUP_MARGIN), $worst)}]
   set core_target 0.0
   foreach branch $branches {
     set core_target [expr {max($core_target, [lindex $branch 2])}]
@@ -219,8 +271,16 @@ proc ::balance_routed_clocks {} {
   foreach group [list [list $branches $core_target] [list $shift_branches $core_target]] {
     lassign $group members target
     foreach member $members {
-      lassign $member input name mean
-      set chain [::delay_chain [expr {$target - $mean}]]
+      lassign $member input name mean slack
+      set short [expr {$target - $mean}]
+      if {$slack ne ""} {
+        set room [expr {$slack - $floor - 0.1}]
+        if {$room < $short} {
+          puts [format "Routed clock balance: %-44s %.3f short, held to %.3f by launch slack %.3f ns" $name $short $room $slack]
+          set short $room
+        }
+      }
+      set chain [::delay_chain $short]
       ::insert_chain $input $name $chain
       incr added [llength $chain]
       if {[llength $chain]} {
