@@ -126,7 +126,7 @@ $(1)-detail: $(1)-resize
 	$$(call orfs,$(1)) do-3_place do-3_place.sdc
 
 $(1)-cts: $(1)-detail
-	$$(call orfs_stage,$(1),4_1_cts,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$(FLOW)/post_cts.tcl $$(FLOW)/modes.tcl $$($(2)_MODES) $$(wildcard $$(FLOW)/$(1)/clock_*.tcl),CLOCK TREE,4_1_cts.odb)
+	$$(call orfs_stage,$(1),4_1_cts,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$(FLOW)/post_cts.tcl $$(FLOW)/modes.tcl $$($(2)_MODES) $$(wildcard $$(FLOW)/$(1)/clock_*.tcl $$(FLOW)/$(1)/shift_reset.tcl),CLOCK TREE,4_1_cts.odb)
 	$$(call orfs,$(1)) do-4_cts
 
 $(1)-groute: $(1)-cts

@@ -444,4 +444,5 @@ set_mode func
 detailed_placement
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] shift_reset.tcl]
 source $::env(FLOW_DIR)/post_cts.tcl
