@@ -99,13 +99,45 @@ partition-excess: handoff-spef demod-views
 
 # CLOCK GATE ENABLES
 # A measurement for the power record: setup and hold at every clock gate's enable pin, flat after
-# the clock tree, on each corner's own extraction, in both modes.
+# the clock tree, on each corner's own extraction, in both modes, with the flow's standard cells
+# and again with the kit's later revision. The gates of banks that once compared their next value
+# with their present one are always listed.
+GATE_ENABLES_LISTED = u_bin_router.u_shadow_gate.u_cell/GATE \
+  u_host_path.g_fifo*.u_fifo.u_chunk_word_gate.u_cell/GATE u_host_path.g_fifo*.u_fifo.u_write_gate.u_cell/GATE \
+  u_host_path.g_fifo*.u_fifo.u_read_local_gate.u_cell/GATE u_host_path.g_fifo*.u_fifo.u_read_position_gate.u_cell/GATE \
+  u_host_path.g_fifo*.u_fifo.u_level_gate.u_cell/GATE u_registers.gen_bus*.u_rdata_gate.u_cell/GATE \
+  u_demod*/u_rdata_gate.u_cell/GATE u_demod*/u_out_word_gate.u_cell/GATE u_demod*/u_back.u_chunk_gate.u_cell/GATE \
+  u_demod*/u_front.u_cck.u_level2_gate.u_cell/GATE u_demod*/u_front.u_cck.u_level3_gate.u_cell/GATE \
+  u_demod*/u_front.u_decision.u_stage2_gate.u_cell/GATE u_demod*/u_front.u_decision.u_output_gate.u_cell/GATE
+gate_enables = $(PYTHON) scripts/gate_enables.py $(own_levels) --corners $(OWN_CORNERS) --modes func shift \
+  --listed $(GATE_ENABLES_LISTED)
+
+# The cells and area that serve only each of those gates' enables, in each level's synthesized
+# netlist, and the count of gates whose enable takes the level's reset (a term that no scan
+# pattern tests).
+ENABLE_CONES_TOP = u_bin_router.u_inverse_gate.u_cell u_bin_router.u_shadow_gate.u_cell \
+  u_host_path.g_fifo*.u_fifo.u_chunk_word_gate.u_cell u_host_path.g_fifo*.u_fifo.u_write_gate.u_cell \
+  u_host_path.g_fifo*.u_fifo.u_read_local_gate.u_cell u_host_path.g_fifo*.u_fifo.u_read_position_gate.u_cell \
+  u_host_path.g_fifo*.u_fifo.u_level_gate.u_cell u_registers.gen_bus*.u_rdata_gate.u_cell
+ENABLE_CONES_PARTITION = u_rdata_gate.u_cell u_out_word_gate.u_cell u_back.u_chunk_gate.u_cell \
+  u_front.u_cck.u_level2_gate.u_cell u_front.u_cck.u_level3_gate.u_cell u_front.u_decision.u_stage2_gate.u_cell \
+  u_front.u_decision.u_output_gate.u_cell
+
+.PHONY: enable-cones
+enable-cones: giresun_rx-synth
+	$(PYTHON) scripts/enable_cones.py $(demod_DIR)/synth/demod.v --top demod --liberty $(DEMOD_SYNTH_LIBS) \
+	  --gates $(ENABLE_CONES_PARTITION) --reset-from '*bypass.u_cell'
+	$(PYTHON) scripts/enable_cones.py $(giresun_rx_DIR)/synth/giresun_rx.v --top giresun_rx \
+	  --liberty $(GIRESUN_RX_SYNTH_LIBS) --gates $(ENABLE_CONES_TOP) --reset-from '*bypass.u_cell'
+
 .PHONY: gate-enables
 gate-enables: handoff-spef
 	mkdir -p $(OWN_CHECKS_DIR)
-	$(PYTHON) scripts/gate_enables.py $(own_levels) --corners $(OWN_CORNERS) --modes func shift \
-	  --work $(OWN_CHECKS_DIR)/gate_enables > $(OWN_CHECKS_DIR)/gate_enables.txt 2>&1; \
-	  status=$$?; cat $(OWN_CHECKS_DIR)/gate_enables.txt; exit $$status
+	status=0; \
+	$(gate_enables) --work $(OWN_CHECKS_DIR)/gate_enables > $(OWN_CHECKS_DIR)/gate_enables.txt 2>&1 || status=1; \
+	$(gate_enables) --revision $(OWN_KIT_CELLS) --work $(OWN_CHECKS_DIR)/gate_enables_revision \
+	  > $(OWN_CHECKS_DIR)/gate_enables_revision.txt 2>&1 || status=1; \
+	cat $(OWN_CHECKS_DIR)/gate_enables.txt $(OWN_CHECKS_DIR)/gate_enables_revision.txt; exit $$status
 
 # BAD INPUTS
 # Each check is given a bad input, derived from this build's netlists or from the fixtures, and

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 from pathlib import Path
 
 from check_common import CheckError, finish, guarded, work_folder
-from flat_timing import add_design_arguments, design_runs
+from flat_timing import add_design_arguments, corner_liberty, design_runs
+from kit_revision import cell_revision, with_cells_from
 
 NAME = "gate_enables"
 SCRIPT = Path(__file__).resolve().parent / "gate_enables.tcl"
@@ -16,8 +18,15 @@ def main():
     add_design_arguments(parser, ["func"])
     parser.add_argument("--gate-cell", default="sg13g2_slgcp_1")
     parser.add_argument("--worst", type=int, default=5, help="paths listed for each corner and check")
+    parser.add_argument("--revision", help="folder of the standard-cell Liberty to time at, in place of the kit's")
+    parser.add_argument("--listed", nargs="+", default=[], help="enable pins (glob) whose slack is always listed")
     options = parser.parse_args()
     os.environ["GATE_CELL"] = options.gate_cell
+    liberty = [f"{corner}={file}" for corner in options.corners for file in corner_liberty(options, corner)]
+    if options.revision:
+        liberty = with_cells_from(liberty, options.revision)
+        options.liberty = liberty
+    print(f"standard cells of revision {cell_revision(liberty, options.corners)}")
     work = work_folder(options.work, NAME)
     failures = []
     worst = {}
@@ -39,6 +48,12 @@ def main():
             print(f"{corner} {mode} {check}: {len(entries)} enables, worst {entries[0][0]:+.3f} ns")
             for slack, pin, start in entries[:options.worst]:
                 print(f"  {slack:+.3f} {pin} from {start}")
+            for pattern in options.listed:
+                matched = [entry for entry in entries if fnmatch.fnmatchcase(entry[1], pattern)]
+                if not matched:
+                    failures.append(f"{corner} {mode} {check}: no enable matches {pattern}")
+                for slack, pin, start in matched:
+                    print(f"  listed {slack:+.3f} {pin} from {start}")
             key = (corner, check)
             worst[key] = min(entries[0][0], worst.get(key, entries[0][0]))
             if entries[0][0] < 0:

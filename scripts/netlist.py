@@ -22,6 +22,7 @@ class Cell:
     clock: str = ""
     control: set = field(default_factory=set)       # clock, enable and asynchronous pins
     pad: bool = False
+    area: float = 0.0
     kind: str = ""
 
     def classify(self):
@@ -110,6 +111,8 @@ def read_liberty(paths):
                 cell.control.update(re.findall(r"[A-Za-z_]\w*", value))
                 if attribute in ("clocked_on", "enable"):
                     cell.clock = re.sub(r"[\s!()]", "", value)
+            elif kind == "cell" and attribute == "area":
+                cell.area = float(value)
             elif kind == "cell" and attribute == "pad_cell" and value == "true":
                 cell.pad = True
             elif kind == "cell" and attribute == "clock_gating_integrated_cell":
