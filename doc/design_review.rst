@@ -378,7 +378,7 @@ then written afresh at both levels (:doc:`rtl_freeze`), with each gate also open
      - A power bound written as a goal in the sign-off configuration, and then listed as pending, would leave the whole runs open and fail the release bars.
      - medium
      - The power targets are the project's own, judged on the sign-off command's figures, and a miss is listed under a key of its own, as the placed cell count is.
-     - the targets table of the release record (release 1.1, not built yet)
+     - the targets table of release 1.1's record (run 49: chip 90.461 mW, partition 13.278 mW, top's own logic 37.350 mW, all met)
    * - G-1
      - The draft's enables missed part of a register's load condition: a queue pop without a symbol event, a flush or context disable that clears flags, a read-data register that loads on a bus read. Each such register then kept an old value that the RTL had replaced.
      - high
@@ -506,3 +506,47 @@ partition retiming), while ``core_clk`` runs. The specification lets only ``adc_
      - ``first_stage`` of the reset synchronizer of the ``adc_clk`` monitor's toggle is never reset (reset synchronizer, line 10, in ``u_reset_control.u_adc_monitor``), so after ``rst_n`` the toggle leaves reset on the first ``adc_clk`` edge instead of the second
      - The toggle is read only by the monitor, whose ``running`` flag is ``STATUS`` bit 0 and, together with the ``adc`` side's ready flag, lets the core start reading. The ready flag rises on the third ``adc_clk`` edge after ``rst_n`` in both, as the toggle does in the RTL, and it crosses through the same two-flop synchronizer, so the core starts on the same word. Only bit 0 changes, rising one ``adc_clk`` period (12.5 ns) earlier, about 40 ns after ``rst_n`` rises or after ``adc_clk`` returns to a chip that was reset while it was stopped. The interface gives no delay for bit 0, and a frame that starts after ``rst_n`` rises makes its read at bit 8, at least 375 ns later. A directed attempt found one more difference: with ``rst_n`` released while ``adc_clk`` is stopped, and ``adc_clk`` giving exactly two edges before it stops again for 1 to 2 us, the monitor with the change declares that stop (``ADC_STOPS`` reads 1, and the extra restart leaves ``SAMPLES0`` to ``SAMPLES3`` one to three lower), while the RTL declares none, because it needs a third edge after ``rst_n`` before ``adc_clk`` counts as running. The interface defines a stop only for a running clock and does not say from which edge after ``rst_n`` a clock is running, so no check written from it can tell two edges from three. The interface now states that edge (a clock counts as running from its third rising edge after ``rst_n``, and a stop before it is not declared), and ``rst_mid`` begins with that step, which fails on the change: ``ADC_STOPS after adc_clk stopped at its second edge after rst_n (0x05) reads 0001, expected 0000``. Caught since release 1.0.1, not in it.
      - bench run ``rst_mid``, step "rst_n with adc_clk stopped"; the sign-off command's mutant check on run 39's build with this bench catches it (chip control logic 19 of 20)
+
+Review of the area and timing margin plan
+-----------------------------------------
+
+The plan for release 1.2 (the top back within its utilization, and the comparison enables given
+their causes) was reviewed by one fresh reviewer, who read the requirements, the plan, release
+1.1's records and RTL, and the job, and worked its cases. It confirmed that the router's inverse
+and legality could take the table's gate and that tie sharing alone covers the 0.17% by which the
+top missed its utilization, and found A-1 to A-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - In ``shift`` the SPI slave's registers take ``rst_n`` straight from the pad, with a 0 ns minimum input delay against ``scan_clk``, and their muxed clock arrives at about 3.4 ns, so removal misses by 1.3 to 2.4 ns before the ECO. Clocking them that much earlier gives 1.3 ns of spread against the 0.7 ns skew limit and moves the misses to their chain's shift hops.
+     - high
+     - Removal is met on the reset's side: delay cells on the pad's buffer tree after the clock tree, each as high in the tree as its loads need it, kept from the later functional repairs. The balance of ``scan_clk`` stays.
+     - run 52 (:doc:`shift_reset_removal`): the SPI slave's removal before the ECO from -2.426 to +0.723 ns (slow) and -1.080 to +0.225 ns (fast), 0 reset pins missing, the ECO's hold buffers 307 to 230, flat ``scan_clk`` skew 0.255 to 0.322 ns; the release build's ECO log and own check ``clock_skew`` (:doc:`release_1_2`)
+   * - A-2
+     - Without the cell recovery, run 48's tie-shared placement read +0.146 ns before its ECO and +0.058 ns after, against +0.215 and +0.291 ns on run 46's, and the cause was not traced, so sharing ties again would repeat the loss.
+     - high
+     - Traced on a rebuild: the routed clock balance delayed a launching branch without seeing its slack, and the placement repair rebuilt the register file's long read path differently. The balance now holds each chain within its branch's launch slack, and the ECO repairs to 0.15 ns at the slow corner of both revisions of the standard cells. Ties are shared at both levels only with the release build's setup at or above release 1.1's.
+     - run 51 (:doc:`tie_sharing_trace`); the release build's sign-off setup at both levels (:doc:`release_1_2`)
+   * - A-3
+     - The chip catches 26 of 30 mutants, its bar, and a delayed enable's register whose reset is drawn away changes no output while the gate's reset term holds the gate open, so the chip's figure can drop below the bar.
+     - medium
+     - The mutant check runs on the first draft and again before the freeze, and each survivor in changed logic is analysed. The design is never reshaped to remove a mutant.
+     - the sign-off command's mutant check on the draft (partition 28 of 30 and 18 of 20 in control logic, chip 26 of 30 and 19 of 20, no survivor in changed logic) and on the frozen RTL (:doc:`release_1_2`)
+   * - A-4
+     - The top's FIFO chunk words and the register file's pin words copy ``out_word`` and ``reg_rdata``, whose load conditions lie inside the partition. Gating the chunk word on ``out_valid`` leaves it at 0 after reset, where release 1.0.1 holds the back end's reset word one edge later.
+     - medium
+     - Those copies keep their comparison, and the pins do not change.
+     - ``make register-equivalence``: each level at its ports from a reset against release 1.1, and against release 1.0.1 through release 1.1 (:doc:`enable_proofs`)
+   * - A-5
+     - The sign-off command's netlist simulations start from random register states, where a level's reset register can start low and never fall. Without the reset term, the router's table gate never opens in reset and the tables keep their start values.
+     - medium
+     - None to the design: the term stays. It is on 63 of the top's 70 gates and 26 of the partition's 157 (``make enable-cones``), 167 on the chip, each one untestable stuck-at fault, and each costs at most one two-input cell ahead of its gate (about 7 um2).
+     - own checks ``reset_xcheck`` and ``reset_xcheck_demod`` and the bench in the release build (:doc:`release_1_2`)

@@ -346,8 +346,13 @@ Port registers
 Shift ports
   The tester drives every input 0 to 10 ns after the scan clock's rising edge
   and strobes every output 10 ns before the next one. Hold at the input
-  registers and removal at the reset pins are met by the flow's hold repair,
-  which adds delay that the functional budgets of these inputs leave room for.
+  registers is met by the flow's hold repair, which adds delay that the
+  functional budgets of these inputs leave room for. Removal at the reset pins
+  is met after the clock tree by delay cells on the ``rst_n`` pad's buffer
+  tree. Each cell sits as high in the tree as all the loads behind it need
+  it, and in front of a bypass mux's test input where the load is a bypass.
+  The cells are kept from the later repairs, which time the functional mode
+  alone.
   In test mode every domain reset and the partitions' ``core_rst_n`` follow
   ``rst_n`` through their bypasses. The domain reset synchronizers' own stages
   still take the clock monitors' and registers' requests, which toggle while
@@ -432,16 +437,39 @@ Clock gates
   timing detector's copy) have no reset term, because each of their banks is
   written before it is read.
 
-  A register that loaded every cycle but rarely changes (a copy of a register
-  written by the bus, a table's inverse, a level of the CCK correlator) is
-  gated on its next value differing from its present one. A copy gated on its
-  source's enable would take the source's old value, and a delayed enable
-  would add a register that the proof cannot pair. Bits that nothing reads
-  (the decision stage's previous phase and bit 0 of its bit count) are left
-  out of the comparison, since otherwise the gate alone would read them. A
-  copy of a RAM's read word stays ungated: a four-state simulation reads an
-  unwritten word as unknown, and a comparison with an unknown value would
-  keep the copy unknown for good.
+  A register that loaded every cycle but rarely changes is gated on the
+  cause of its change, where the level holds one and the proof at the ports
+  can follow it:
+
+  - A bank that copies a gated register of its own level loads one cycle
+    after its source loads, through a one-bit delay register of the source's
+    load condition. This is the partition's output word pin register, which
+    copies the back end's chunk word.
+  - Every other such bank keeps a gate on its next value differing from its
+    present one. The back end's chunk word follows a mux of several banks,
+    the CCK correlator's second level follows a first level that loads every
+    cycle, and each record FIFO's decoded read pointer follows a
+    synchronizer, so none has a load condition. The top's copies of the
+    partition's pins (each record FIFO's chunk word and the register file's
+    read data at the pins) have their load conditions inside the partition,
+    where no pin carries them.
+  - The rest have load conditions, but the equivalence checker finds no
+    relation for them once their comparison is replaced (run 53).
+    A shared gate holds only by an invariant between banks (the bin router's
+    inverse and legality matching the table, each record FIFO's Gray write
+    count matching its pointer), which the checker does not find, and it
+    pairs no register of a release with decoding logic. A delayed enable
+    whose source may load an unchanged value (the partition's read data
+    pins, the CCK correlator's third level, the decision stage's second
+    stage and output register, each record FIFO's read position and level)
+    matches no signal of either release. These keep their comparisons.
+
+  A delay register resets clear, since every copy then equals its source's
+  reset value. Each level is proved at its ports from a reset against release
+  1.1, and against release 1.0.1 through release 1.1, with the checker
+  proving both steps. A copy of a RAM's read word stays ungated: a
+  four-state simulation reads an unwritten word as unknown, and a comparison
+  with an unknown value would keep the copy unknown for good.
 
   A gate is worth about two registers of power, so banks under about eight
   bits join a neighbour with the same enable or stay ungated. Synchronizer
@@ -453,8 +481,9 @@ Partition
   partition's 3,560 registers. The symbol-rate back end (the record builder,
   the state update and the event queue) loads only on a symbol event or a
   flush, and the register file only on a bus access or a counted event. The
-  CCK correlator's later levels load every cycle but change in under 1% of
-  them, so they are gated on a change of their next value. The estimate is about
+  CCK correlator's second level loads every cycle but changes in under 1% of
+  them, so it is gated on a change of its next value, as is the third
+  level. The estimate is about
   4.5 mW of registers and about 1 mW of tree, which brings a partition near
   13.5 mW. The chip-rate banks of four entries, one per context, keep the
   gate of each entry, so a gated entry holds its context while another is
@@ -486,10 +515,13 @@ Enable timing
   A gate's clock pin is earlier than its registers' clock pins by the tree
   below it, several hundred picoseconds at the slow corner, so the enable has
   that much less than a cycle. Load conditions therefore come from registers
-  or shallow logic. A copy's enable is deeper, since it compares the source's
-  next value, which for the decision stage follows two subtractions and for
-  the router's inverse table the whole table, before a comparison of 65 to
-  85 bits. Every enable is judged after the clock tree, where that tree
+  or shallow logic. A comparison's enable is deeper, since it compares the
+  bank's next value, which for the decision stage follows two subtractions
+  and for the router's inverse table the whole table, before a comparison of
+  65 to 88 bits. The chip's repair after routing therefore also times the
+  slow corner with the kit's later revision of the standard cells, to a
+  margin of 0.15 ns. Every enable is judged after
+  the clock tree, where that tree
   exists, and never on ideal clocks (``make gate-enables``). The flow's repair after the tree sees
   the gating check like any other setup path, and hold is checked at the fast
   corner.

@@ -224,3 +224,21 @@ and most of the large banks run on a free clock while they change in under 1% of
 - The frozen outlines now cap the floorplans, so the dies are those of release 1.0.1.
 
 The RTL is frozen again at commit 5b0dae7, the last commit that changes ``rtl/``.
+
+Reopened for release 1.2
+------------------------
+
+The RTL was reopened for the area and timing margin job of release 1.2 only, for the reasons
+that release 1.1's records give: the top's routed utilization of 52.17% against 52%
+(``utilization_giresun_rx``) and the flat setup of +0.018 ns at the kit's later revision of the
+standard cells (own check ``kit_revision``), whose worst path ended at a comparison enable.
+
+- The first draft gave all fourteen comparison enables their causes. Each level's proof at its
+  ports could follow only one of them (:doc:`enable_proofs`), so the others were taken back.
+- The change that stays: the partition's output word pins load one cycle after the back end's
+  chunk word loads, through a delay register of the chunk word's load condition.
+- Both levels are proved at their ports from a reset against release 1.1, and against release
+  1.0.1 through release 1.1 (``make register-equivalence``), and every unit testbench passes.
+
+The RTL is frozen again at the commit that carries the change (see the release record,
+:doc:`release_1_2`).
