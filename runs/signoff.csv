@@ -12,7 +12,7 @@ demod,power_mw,13.2776
 demod,setup_slack_ns,0.275999
 demod,synth_cells,13557
 demod,timed_endpoints,21936
-demod,wire_length_um,797475
+demod,wire_length_um,778365
 giresun_rx,bench_band_msps,320
 giresun_rx,bench_samples_lost,0
 giresun_rx,cell_area_um2,583348
@@ -27,4 +27,4 @@ giresun_rx,power_mw,90.4606
 giresun_rx,setup_slack_ns,0.223991
 giresun_rx,synth_cells,25768
 giresun_rx,timed_endpoints,28828
-giresun_rx,wire_length_um,2.93459e+06
+giresun_rx,wire_length_um,2.89586e+06
