@@ -381,11 +381,22 @@ def main():
                        f"{sum(watts_of[name] for name in unattributed) * 1e6:.4f} uW stand under {NO_UNIT}")
 
     # UNIT TABLE
+    # Standard cells are counted and their area added by the same shares, so the unit table
+    # also gives each unit's cells and area; SRAMs, partitions and pads are left out of both.
+    cells_of = defaultdict(float)
+    area_of = defaultdict(float)
+    for name, fractions in shares.items():
+        if cell_class[name] in ("SRAMs", "partitions", "pads") or name not in instances:
+            continue
+        for unit, fraction in fractions.items():
+            cells_of[unit] += fraction
+            area_of[unit] += instances[name].cell.area * fraction
     rows = [[unit] + [milliwatts(by_unit[unit].get(kind, 0.0)) for kind in CLASSES]
-            + [milliwatts(sum(by_unit[unit].values()))]
+            + [milliwatts(sum(by_unit[unit].values())), f"{cells_of[unit]:.0f}", f"{area_of[unit]:.0f}"]
             for unit in sorted(by_unit, key=lambda unit: -sum(by_unit[unit].values()))]
-    rows.append(["total"] + [milliwatts(class_watts[kind]) for kind in CLASSES] + [milliwatts(total)])
-    unit_text = table(["unit"] + [f"{kind} mW" for kind in CLASSES] + ["total mW"], rows)
+    rows.append(["total"] + [milliwatts(class_watts[kind]) for kind in CLASSES] + [milliwatts(total)]
+                + [f"{sum(cells_of.values()):.0f}", f"{sum(area_of.values()):.0f}"])
+    unit_text = table(["unit"] + [f"{kind} mW" for kind in CLASSES] + ["total mW", "cells", "area um2"], rows)
 
     # REGISTER BANKS
     tree_of = defaultdict(float)
