@@ -24,7 +24,10 @@ corner's own extraction, the Liberty that sign-off reads). Runs 39 and 40 give t
 sign-off command's whole runs and release bars, with the cells that synthesis gives and that the
 own check ``cells_placed`` counts at placement. Runs 41 to 46 and 48 build the clock gates of release 1.1, and give the sign-off
 command's figures where it ran, whole (runs 44 and 46) or in part, and the ECO's where it did not.
-Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars.
+Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars. Runs 51 to 55
+trace the tie-shared placement, meet ``shift`` removal on the reset side, prove the comparison
+enables given their causes and build release 1.2's design, each with the figures that it names,
+and runs 56 and 57 are release 1.2's build and release bars.
 
 .. list-table::
    :header-rows: 1
@@ -737,4 +740,63 @@ Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars.
      - as run 49
      - as run 49
      - :doc:`release_1_1`
-
+   * - 51
+     - chip
+     - release 1.1's design (commit cb9136c) with run 48's SRAM tie sharing alone, to the ECO: +0.146 ns before and +0.058 ns after it (ECO's figures), traced to the routed clock balance and the placement repair; with the balance held by launch slack the ECO keeps +0.146 ns, and the sign-off command's slack check reads +0.147 ns and +0.092 ns
+     - +0.147 chip
+     - n/a
+     - +0.092 chip
+     - n/a
+     - 0
+     - n/a
+     - 25,768 top / n/a
+     - n/a
+     - :doc:`tie_sharing_trace`
+   * - 52
+     - chip
+     - release 1.1's design with delay cells on the ``rst_n`` tree for ``shift`` removal, to the ECO (ECO's and own checks' figures): no reset pin misses removal before the ECO, the ECO's hold buffers 307 to 230, flat setup +0.110 ns
+     - +0.110 flat
+     - n/a
+     - +0.097 chip
+     - n/a
+     - 0
+     - n/a
+     - 25,768 top / n/a
+     - n/a
+     - :doc:`shift_reset_removal`
+   * - 53
+     - both
+     - proofs of the comparison enables given their causes, against releases 1.1 and 1.0.1: one change of seven in the partition and none of seven at the top could be proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`enable_proofs`
+   * - 54
+     - both
+     - local build with the partition's output word pins and the CCK correlator's third level on delayed enables, shared ties at both levels, the balance held by launch slack, the shift reset delays and the ECO at both revisions, to the own checks (own checks' figures)
+     - +0.328 flat (+0.214 at revision 0.1.4)
+     - n/a
+     - +0.076 flat
+     - n/a
+     - 0
+     - 356,934 partition, 577,505 chip
+     - 13,363 partition / 90,430 placed
+     - 53.25% partition, 51.86% top
+     - :doc:`release_1_2`
+   * - 55
+     - both
+     - local build of release 1.2's design (the output word pins alone on a delayed enable), to the own checks: the ECO takes the slow corner from -0.003 to +0.374 ns and the later revision from -0.120 to +0.154 ns (own checks' figures)
+     - +0.281 flat (+0.154 at revision 0.1.4)
+     - n/a
+     - +0.069 flat
+     - n/a
+     - 0
+     - n/a
+     - n/a / 91,445 placed
+     - 53.36% partition, 51.81% top
+     - :doc:`release_1_2`
