@@ -102,7 +102,7 @@ partition-excess: handoff-spef demod-views
 # the clock tree, on each corner's own extraction, in both modes, with the flow's standard cells
 # and again with the kit's later revision. The gates of banks that once compared their next value
 # with their present one are always listed.
-GATE_ENABLES_LISTED = u_bin_router.u_shadow_gate.u_cell/GATE \
+GATE_ENABLES_LISTED = u_bin_router.u_inverse_gate.u_cell/GATE \
   u_host_path.g_fifo*.u_fifo.u_chunk_word_gate.u_cell/GATE u_host_path.g_fifo*.u_fifo.u_write_gate.u_cell/GATE \
   u_host_path.g_fifo*.u_fifo.u_read_local_gate.u_cell/GATE u_host_path.g_fifo*.u_fifo.u_read_position_gate.u_cell/GATE \
   u_host_path.g_fifo*.u_fifo.u_level_gate.u_cell/GATE u_registers.gen_bus*.u_rdata_gate.u_cell/GATE \
@@ -138,6 +138,22 @@ gate-enables: handoff-spef
 	$(gate_enables) --revision $(OWN_KIT_CELLS) --work $(OWN_CHECKS_DIR)/gate_enables_revision \
 	  > $(OWN_CHECKS_DIR)/gate_enables_revision.txt 2>&1 || status=1; \
 	cat $(OWN_CHECKS_DIR)/gate_enables.txt $(OWN_CHECKS_DIR)/gate_enables_revision.txt; exit $$status
+
+# SHIFT REMOVAL BEFORE THE ECO
+# A measurement for the release record: shift removal at every reset pin of the chip's routed
+# database before the ECO, on the ECO's extraction at the slow and fast corners.
+.PHONY: shift-removal
+shift-removal: giresun_rx-eco
+	rm -rf $(OWN_CHECKS_DIR)/shift_removal
+	mkdir -p $(OWN_CHECKS_DIR)/shift_removal
+	env CORNERS="slow fast" SLOW_LIB_FILES="$(ECO_LIBS_slow)" FAST_LIB_FILES="$(ECO_LIBS_fast)" \
+	  MEASURE_CAPACITANCE_SCALE="slow 1.12 fast 0.88" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) \
+	  LEVEL_SDC=$(REPO)/$(GIRESUN_RX_SDC) LEVEL_SHIFT_SDC=$(REPO)/constraints/giresun_rx_shift.sdc \
+	  MEASURE_DB=$(giresun_rx_RESULTS)/6_final.odb MEASURE_SPEF=$(ECO_DIR)/routed.spef \
+	  MEASURE_DIR=$(OWN_CHECKS_DIR)/shift_removal \
+	  $(PNR_EXE) -threads $(THREADS) -exit scripts/shift_removal.tcl > $(OWN_CHECKS_DIR)/shift_removal.log 2>&1
+	rm -f $(OWN_CHECKS_DIR)/shift_removal/routed_*.spef
+	grep "^MEASURE" $(OWN_CHECKS_DIR)/shift_removal.log
 
 # BAD INPUTS
 # Each check is given a bad input, derived from this build's netlists or from the fixtures, and
