@@ -800,3 +800,51 @@ and runs 56 and 57 are release 1.2's build and release bars.
      - n/a / 91,445 placed
      - 53.36% partition, 51.81% top
      - :doc:`release_1_2`
+   * - 56
+     - both
+     - first clean build of release 1.2's design (commit b565363), ``make signoff``: own checks pass; the partition's whole run fails the sign-off command's ``record`` check on its wire length (778,365 um against 797,475 um), and its release bars (run 57) the same; the wire lengths are recorded again and the chip's whole run is stopped
+     - +0.337 partition
+     - 0
+     - +0.068 partition
+     - n/a
+     - 0
+     - 358,110 partition
+     - 13,540 partition / 91,445 placed
+     - 53.36% partition, 51.81% top
+     - :doc:`release_1_2`
+   * - 57
+     - demod
+     - release bars on run 56's build: SIGNOFF FAIL on ``record`` alone (29 passed)
+     - as run 56
+     - 0
+     - as run 56
+     - n/a
+     - 0
+     - as run 56
+     - as run 56
+     - as run 56
+     - :doc:`release_1_2`
+   * - 58
+     - both
+     - release 1.2's build: ``make signoff`` and ``make handoff`` from a clean clone of commit fb61468 (layouts equal to run 56's); both whole runs SIGNOFF PASS, own checks pass with two open items, read test passes
+     - +0.337 partition, +0.279 chip
+     - 0
+     - +0.068 partition, +0.099 chip
+     - n/a
+     - 0
+     - 358,110 partition, 576,490 chip
+     - 13,540 partition, 25,723 top / 91,445 placed
+     - 53.36% partition, 51.81% top
+     - :doc:`release_1_2`
+   * - 59
+     - both
+     - release bars on run 58's build: SIGNOFF PASS at both levels
+     - as run 58
+     - 0
+     - as run 58
+     - n/a
+     - 0
+     - as run 58
+     - as run 58
+     - as run 58
+     - :doc:`release_1_2`
