@@ -240,5 +240,5 @@ standard cells (own check ``kit_revision``), whose worst path ended at a compari
 - Both levels are proved at their ports from a reset against release 1.1, and against release
   1.0.1 through release 1.1 (``make register-equivalence``), and every unit testbench passes.
 
-The RTL is frozen again at the commit that carries the change (see the release record,
-:doc:`release_1_2`).
+The RTL is frozen again at commit 3de7fe2, the last commit that changes ``rtl/``, before release
+1.2's build (:doc:`release_1_2`).
