@@ -529,17 +529,17 @@ top missed its utilization, and found A-1 to A-5.
      - In ``shift`` the SPI slave's registers take ``rst_n`` straight from the pad, with a 0 ns minimum input delay against ``scan_clk``, and their muxed clock arrives at about 3.4 ns, so removal misses by 1.3 to 2.4 ns before the ECO. Clocking them that much earlier gives 1.3 ns of spread against the 0.7 ns skew limit and moves the misses to their chain's shift hops.
      - high
      - Removal is met on the reset's side: delay cells on the pad's buffer tree after the clock tree, each as high in the tree as its loads need it, kept from the later functional repairs. The balance of ``scan_clk`` stays.
-     - run 52 (:doc:`shift_reset_removal`): the SPI slave's removal before the ECO from -2.426 to +0.723 ns (slow) and -1.080 to +0.225 ns (fast), 0 reset pins missing, the ECO's hold buffers 307 to 230, flat ``scan_clk`` skew 0.255 to 0.322 ns; the release build's ECO log and own check ``clock_skew`` (:doc:`release_1_2`)
+     - run 52 (:doc:`shift_reset_removal`): the SPI slave's removal before the ECO from -2.426 to +0.723 ns (slow) and -1.080 to +0.225 ns (fast), 0 reset pins missing, the ECO's hold buffers 307 to 230, flat ``scan_clk`` skew 0.255 to 0.322 ns; the release build (run 58, :doc:`release_1_2`): ``make shift-removal`` finds no reset pin missing before the ECO (635 and 984 on release 1.1's database), the ECO's hold buffers are 348 for 32 endpoints (307 for 957 in release 1.1), and the flat ``scan_clk`` skew is 0.404 ns
    * - A-2
      - Without the cell recovery, run 48's tie-shared placement read +0.146 ns before its ECO and +0.058 ns after, against +0.215 and +0.291 ns on run 46's, and the cause was not traced, so sharing ties again would repeat the loss.
      - high
      - Traced on a rebuild: the routed clock balance delayed a launching branch without seeing its slack, and the placement repair rebuilt the register file's long read path differently. The balance now holds each chain within its branch's launch slack, and the ECO repairs to 0.15 ns at the slow corner of both revisions of the standard cells. Ties are shared at both levels only with the release build's setup at or above release 1.1's.
-     - run 51 (:doc:`tie_sharing_trace`); the release build's sign-off setup at both levels (:doc:`release_1_2`)
+     - run 51 (:doc:`tie_sharing_trace`); the release build's sign-off setup, +0.337 ns partition and +0.279 ns chip against release 1.1's +0.276 and +0.224 ns (run 58, :doc:`release_1_2`)
    * - A-3
      - The chip catches 26 of 30 mutants, its bar, and a delayed enable's register whose reset is drawn away changes no output while the gate's reset term holds the gate open, so the chip's figure can drop below the bar.
      - medium
      - The mutant check runs on the first draft and again before the freeze, and each survivor in changed logic is analysed. The design is never reshaped to remove a mutant.
-     - the sign-off command's mutant check on the draft (partition 28 of 30 and 18 of 20 in control logic, chip 26 of 30 and 19 of 20, no survivor in changed logic) and on the frozen RTL (:doc:`release_1_2`)
+     - the sign-off command's mutant check on the draft, on the frozen RTL before the freeze and in the release build's whole runs (run 58): partition 28 of 30 and 18 of 20 in control logic, chip 26 of 30 and 19 of 20 each time, no survivor in changed logic, and no mutant drawn on the delay register (:doc:`release_1_2`)
    * - A-4
      - The top's FIFO chunk words and the register file's pin words copy ``out_word`` and ``reg_rdata``, whose load conditions lie inside the partition. Gating the chunk word on ``out_valid`` leaves it at 0 after reset, where release 1.0.1 holds the back end's reset word one edge later.
      - medium
@@ -549,4 +549,4 @@ top missed its utilization, and found A-1 to A-5.
      - The sign-off command's netlist simulations start from random register states, where a level's reset register can start low and never fall. Without the reset term, the router's table gate never opens in reset and the tables keep their start values.
      - medium
      - None to the design: the term stays. It is on 63 of the top's 70 gates and 26 of the partition's 157 (``make enable-cones``), 167 on the chip, each one untestable stuck-at fault, and each costs at most one two-input cell ahead of its gate (about 7 um2).
-     - own checks ``reset_xcheck`` and ``reset_xcheck_demod`` and the bench in the release build (:doc:`release_1_2`)
+     - own checks ``reset_xcheck`` and ``reset_xcheck_demod`` (0 unknown samples at both levels) and the bench in the release build (run 58, :doc:`release_1_2`)
