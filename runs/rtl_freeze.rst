@@ -1,5 +1,5 @@
 RTL freeze and the first whole sign-off of both levels
-=====================================================
+======================================================
 
 The RTL is frozen at commit 592cafb. Its last changes were the channelizer's clock gates and
 shared rotators (:doc:`cell_count_sharing`, :doc:`channelizer_clock_gates`), the rotator's low
