@@ -550,3 +550,51 @@ top missed its utilization, and found A-1 to A-5.
      - medium
      - None to the design: the term stays. It is on 63 of the top's 70 gates and 26 of the partition's 157 (``make enable-cones``), 167 on the chip, each one untestable stuck-at fault, and each costs at most one two-input cell ahead of its gate (about 7 um2).
      - own checks ``reset_xcheck`` and ``reset_xcheck_demod`` (0 unknown samples at both levels) and the bench in the release build (run 58, :doc:`release_1_2`)
+
+Review of the ADC format ECO plan
+---------------------------------
+
+The plan for ``ADC_FORMAT`` as a functional ECO on release 1.2's routed chip
+was reviewed in the same way before the patch was written, and the review found
+E-1 to E-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - At 0x1D the register breaks the locked bench's ``spi`` run, which reads 0x1D, writes 0xFFFF to it and expects 0x0000 back. The read returns 0x0003, and the rest of the run decodes offset binary with I and Q swapped.
+     - high
+     - The register is at 0x1E, and 0x1D and 0x1F stay unused.
+     - the locked bench's ``spi`` run on the patched RTL, in the ECO configuration's ``bench`` check
+   * - E-2
+     - The sign-off command allows twelve bench runs, and the locked bench has twelve. A new run fails the ``design`` check, and an extra bench does not count at a release, where the chip's mutant figure stands at its bar.
+     - high
+     - The new checks are steps at the end of existing runs, after their locked checks, and the ``workload`` run is not changed.
+     - the ECO configuration's ``design``, ``bench`` and ``mutants`` checks, whole and with ``--release``
+   * - E-3
+     - With ``TAPS`` at 3 the delay line holds 45 words (about 11 blocks). A write frame and a reset request frame take at least 1.7 us, so a value that acted at once would mix both formats in every bin for about 11 blocks.
+     - medium
+     - The written value reads back, and an active copy loads at ``channelizer_restart``. The specification says that a write acts at the next ``adc`` reset.
+     - the bench step that writes the register during traffic, requests the ``adc`` reset and checks the next packets
+   * - E-4
+     - CI already runs the chip's function checks, which take most of its time. Running them again on the ECO's configuration would double its longest step.
+     - medium
+     - CI runs them on the ECO's configuration in place of the chip's, whose RTL and bench are frozen and locked, and keeps ``lock`` on every configuration.
+     - the CI time of the first landing with the patch
+   * - E-5
+     - The own scan check compares each traced chain with release 1.2's chain record, so a longer chain fails it, and in ``shift`` every bit of that chain reaches ``scan_out`` later than in release 1.2.
+     - medium
+     - The ECO writes its own chain record, which the changed chip's checks read, and the release record gives the new length. Equality with release 1.2 is claimed in ``func`` mode only.
+     - the own check ``scan_shift`` on the changed chip
+
+Smaller corrections made with these: clock leaves are clustered at 8 sinks
+under the kit's fanout limit, so the frozen table may name one new leaf buffer
+where no nearby leaf has room; the frozen table has one reason, which names
+each group; an uncorrected inverted spectrum maps bin b to (12 - b) mod 16 and
+reverses every phase step.

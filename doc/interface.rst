@@ -58,7 +58,7 @@ Chip pins
    * - ``adc_data[15:0]``
      - in
      - west
-     - I in bits 15 to 8, Q in bits 7 to 0, two's complement, taken on the rising edge of ``adc_clk``
+     - I in bits 15 to 8, Q in bits 7 to 0, two's complement, taken on the rising edge of ``adc_clk``; ``ADC_FORMAT`` also accepts offset binary and swapped I and Q
    * - ``host_clk``
      - in
      - east
@@ -109,6 +109,51 @@ block of four ADC words (50 ns). After any restart it discards its first
 The bin router maps every bin to a (partition, context) pair. Out of reset bin
 ``b`` goes to partition ``b / 4``, context ``b mod 4``. Each partition receives
 the samples of one block on four consecutive core cycles, context 0 first.
+
+ADC word format
+---------------
+
+With ``ADC_FORMAT`` at 0 each word on ``adc_data`` holds I in bits 15 to 8 and
+Q in bits 7 to 0, both two's complement. Many 8-bit converters deliver offset
+binary, and a receiver whose mixer inverts the spectrum delivers I and Q
+swapped. ``ADC_FORMAT`` corrects both in the core, on each word that leaves the
+capture FIFO and before the channelizer's delay line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set
+     - Correction
+   * - 0
+     - offset binary
+     - bit 7 of each byte is inverted, which turns offset binary into two's complement
+   * - 1
+     - I and Q swapped
+     - I is taken from bits 7 to 0 and Q from bits 15 to 8
+
+A written value reads back at once, but the channelizer takes it only at its
+next restart, which is an ``adc`` reset requested by ``CONTROL`` bit 0 or the
+``adc`` reset after an ``adc_clk`` stop. The blocks discarded after the
+restart refill the whole delay line, so no bin sample mixes words of two
+formats. To change the format, the host writes ``ADC_FORMAT`` and then requests
+an ``adc`` reset. The ``adc`` side is reset as described under Clock stops and
+domain resets, open packets end truncated, and the words written after the
+reset are read in the new format. ``rst_n`` sets both the written and the
+active value to 0.
+
+Bits 15 to 2 read 0 and ignore writes. With ``ADC_FORMAT`` at 0 the chip
+behaves at its functional pins exactly as it does without the register, which
+release 1.2 did not have.
+
+An inverted spectrum that is not corrected mirrors and conjugates every
+channel. The channel centred in bin ``b`` lands in bin ``(12 - b) mod 16``, and
+every phase step between symbols is reversed. DBPSK steps (0 and 180 degrees)
+are unchanged by that, so long-preamble headers and 1 Mb/s payloads still
+decode, in the mirrored bin. DQPSK and CCK steps are not, so short-preamble
+headers fail their CRC and payloads at 2, 5.5 and 11 Mb/s decode to other
+bytes. Offset binary words that are read as two's complement move every
+sample by half the converter's range, so no packet can be relied on.
 
 Chunks
 ------
@@ -341,6 +386,11 @@ returns.
      - R
      - 0
      - header CRC passes seen by the trigger logic
+   * - 0x1E
+     - ``ADC_FORMAT``
+     - RW
+     - 0
+     - bit 0 offset binary, bit 1 I and Q swapped (see ADC word format); bits 15:2 read 0 and ignore writes
    * - 0x20 + b
      - ``ROUTE<b>``
      - RW
