@@ -265,6 +265,7 @@ early-demod early-giresun_rx: early-%: %-report
 	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(REPO)/build/signoff/early_$*
 
 include $(FLOW)/timing.mk
+include $(FLOW)/adc_format.mk
 include $(FLOW)/finish.mk
 -include ci.mk
 -include checks.mk
