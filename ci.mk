@@ -7,21 +7,29 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function-check
 ci: model-test unit-test function-check ci-flow early-demod early-giresun_rx targets
 
-model-test:
+model-test: adc-format-copy
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) -m model.cases --check
+	cd $(ADC_FORMAT_COPY) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # Unit testbenches of the channelizer, the partition's front and back ends, the router, the
 # record path and the top's smoke and trigger tests. The channelizer's bins reach no pin, so
 # their bit-exact check against the model runs on the channelizer's own testbench.
 UNIT_TESTS = channelizer demod_front demod_back router record_path top_smoke
 
-unit-test:
-	status=0; for test in $(UNIT_TESTS); do tests/$$test/run.sh || status=1; done; exit $$status
+# Each unit testbench runs on the frozen RTL and on the ECO's patched copy.
+unit-test: adc-format-copy
+	status=0; for test in $(UNIT_TESTS); do tests/$$test/run.sh || status=1; done; \
+	for test in $(UNIT_TESTS); do $(ADC_FORMAT_COPY)/tests/$$test/run.sh || status=1; done; exit $$status
 
-# Mutants joined with the first landing whose bench passed, and coverage at RTL freeze.
-function-check:
-	signoff run signoff/giresun_rx.toml -j 12 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_giresun_rx
+# Mutants joined with the first landing whose bench passed, and coverage at RTL freeze. The
+# chip's RTL and bench are frozen at release 1.2 and locked, so the chip's function checks run on
+# the ADC format ECO's patched copy in their place, and the release's configuration is held to
+# the lock alone.
+function-check: adc-format-copy
+	signoff run signoff/giresun_rx_adc_format.toml -j 12 --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/ci_giresun_rx_adc_format
+	signoff run signoff/giresun_rx.toml --only lock --out $(SIGNOFF_OUT)/ci_giresun_rx
 	signoff run signoff/demod.toml --only lock,design --out $(SIGNOFF_OUT)/ci_demod
 
 # REGISTER EQUIVALENCE WITH THE RELEASES
