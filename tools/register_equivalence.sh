@@ -85,9 +85,10 @@ link() {
   return $result
 }
 
-link new "$new" || status=1
+linked=1
+link new "$new" || { status=1; linked=0; }
 if [ "$golden" = netlist ]; then
-  link released "$released" || status=1
+  link released "$released" || { status=1; linked=0; }
 fi
 
 # BOTH SIDES
@@ -166,6 +167,66 @@ print(f"{path}: {count} muxes on {select_port} read as their functional path")
 EOF
 fi
 
+# HELD REGISTERS
+# The checker holds only top inputs at a constant, so the output of each held register's flop
+# in the new netlist is driven from a new input instead, which the job holds at 0. The released
+# side gets the same input unread. The flop must hold its register as it is, and the record says
+# so, because a complement would be held at 1.
+held=${REGISTER_EQUIVALENCE_HELD:-}
+held_constants=""
+rm -f "$work/held.txt"
+if [ -n "$held" ]; then
+  # shellcheck disable=SC2086
+  "$python" - "$work/synth/new/registers.tsv" "$work/candidate/$top.v" "$work/golden/$top.v" "$top" \
+    "$work/held.txt" $held <<'EOF' || exit 1
+import re
+import sys
+
+record, candidate, golden, top, constants = sys.argv[1:6]
+words = sys.argv[6:]
+port = "held_registers"
+
+bits = []
+for line in open(record):
+    if line.startswith("#"):
+        continue
+    source, fate, instance, pin, polarity, _ = line.rstrip("\n").split("\t")
+    if re.sub(r"\[\d+\]$", "", source) not in words:
+        continue
+    if fate != "kept" or polarity != "same":
+        raise SystemExit(f"{source} is {fate} with polarity {polarity}, so its flop can't be held")
+    bits.append((source, instance, pin))
+found = {re.sub(r"\[\d+\]$", "", source) for source, _, _ in bits}
+if found != set(words):
+    raise SystemExit(f"the register record has no {', '.join(sorted(set(words) - found))}")
+
+def add_port(text, width):
+    header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+    if header is None:
+        raise SystemExit(f"no module {top}")
+    return (text[:header.end() - 2] + f", {port});\n  input [{width - 1}:0] {port};"
+            + text[header.end():])
+
+text = add_port(open(candidate).read(), len(bits))
+driven = []
+for index, (source, instance, pin) in enumerate(bits):
+    flop = re.compile(r"(\\" + re.escape(instance) + r"\s+\([^;]*?\." + pin + r"\()\s*([^()]*?)\s*(\))", re.S)
+    matches = flop.findall(text)
+    if len(matches) != 1:
+        raise SystemExit(f"{instance} is found {len(matches)} times in the netlist")
+    text = flop.sub(r"\1\3", text)
+    # The space ends an escaped name.
+    driven.append(f"  assign {matches[0][1]} = {port}[{index}];\n")
+    print(f"held at 0: {source} ({instance}/{pin}) from {port}[{index}]")
+end = text.rindex("endmodule")
+open(candidate, "w").write(text[:end] + "".join(driven) + text[end:])
+text = add_port(open(golden).read(), len(bits))
+open(golden, "w").write(text)
+open(constants, "w").write("".join(f", '{port}[{index}]': 0" for index in range(len(bits))))
+EOF
+  held_constants=$(cat "$work/held.txt")
+fi
+
 # JOB
 quoted() {
   local items=() item
@@ -211,7 +272,7 @@ quoted() {
     echo "controls: plain"
   fi
   echo "clock: $(quoted "$clocks")"
-  echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "constants: {scan_en: 0, test_mode: 0$held_constants}"
   # Several clocks meet at the top, and the pulse rule pairs every control register with one of
   # its own. Glitches on clocks and resets go unchecked here.
   echo "control_rule: off"
@@ -267,5 +328,16 @@ for point in diagnosis.get("open", []):
     print(f"open: {point['point']} ({point['reason']})")
 EOF
   status=1
+fi
+
+# A design that is wrong on purpose passes only where both links hold and the checker shows a
+# difference (exit 1); no answer or a refused job shows nothing.
+if [ "${REGISTER_EQUIVALENCE_EXPECT:-equal}" = different ]; then
+  if [ $linked -eq 1 ] && [ $proof -eq 1 ]; then
+    echo "the designs differ, as expected"
+    exit 0
+  fi
+  echo "no difference was shown"
+  exit 1
 fi
 exit $status
