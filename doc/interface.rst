@@ -133,14 +133,22 @@ capture FIFO and before the channelizer's delay line.
      - I is taken from bits 7 to 0 and Q from bits 15 to 8
 
 A written value reads back at once, but the channelizer takes it only at its
-next restart, which is an ``adc`` reset requested by ``CONTROL`` bit 0 or the
-``adc`` reset after an ``adc_clk`` stop. The blocks discarded after the
-restart refill the whole delay line, so no bin sample mixes words of two
-formats. To change the format, the host writes ``ADC_FORMAT`` and then requests
-an ``adc`` reset. The ``adc`` side is reset as described under Clock stops and
-domain resets, open packets end truncated, and the words written after the
-reset are read in the new format. ``rst_n`` sets both the written and the
-active value to 0.
+next restart. A restart is the core cycle in which the ``adc`` reset is
+requested, either by ``CONTROL`` bit 0 once the capture FIFO has drained, or
+when an ``adc_clk`` stop is declared. The return of ``adc_clk`` is no restart,
+so a value written while ``adc_clk`` is stopped waits for the following one.
+Every word that the core reads before the restart is corrected with the old
+value, and every word after it with the new one. The words after a restart are
+those that the converter delivers once the ``adc`` side has left its reset, and
+the blocks discarded after the restart refill the whole delay line, so no bin
+sample mixes words of two formats.
+
+To change the format, the host writes ``ADC_FORMAT`` and then requests an
+``adc`` reset. The ``adc`` side is reset as described under Clock stops and
+domain resets, and open packets end truncated. Converter words that arrive
+between the ``CONTROL`` frame and the reset are read with the old value and
+fall in the discarded blocks. ``rst_n`` sets both the written and the active
+value to 0.
 
 Bits 15 to 2 read 0 and ignore writes. With ``ADC_FORMAT`` at 0 the chip
 behaves at its functional pins exactly as it does without the register, which
@@ -153,7 +161,8 @@ are unchanged by that, so long-preamble headers and 1 Mb/s payloads still
 decode, in the mirrored bin. DQPSK and CCK steps are not, so short-preamble
 headers fail their CRC and payloads at 2, 5.5 and 11 Mb/s decode to other
 bytes. Offset binary words that are read as two's complement move every
-sample by half the converter's range, so no packet can be relied on.
+sample by half the converter's range, up for a negative sample and down for
+any other, so no packet can be relied on.
 
 Chunks
 ------
@@ -551,6 +560,8 @@ Where requests meet
      - the frame is lost; the next frame after ``rst_n`` rises is served
    * - ``CONTROL`` write to two reset bits at once
      - both resets are made, each by its own rules
+   * - ``ADC_FORMAT`` written in the cycle of a channelizer restart
+     - the restart takes the value before the write, and the written value acts from the next restart
 
 Partition pins
 --------------
