@@ -3,11 +3,11 @@
 # fails, its report goes to build/own_checks/NAME.txt, and the target fails if any check fails.
 # The inputs are variables, so that a later final database, netlist or extraction takes their place.
 OWN_CHECKS_DIR ?= $(REPO)/build/own_checks
-OWN_TOP_NETLIST ?= $(GIRESUN_RX_FINAL).v
+OWN_TOP_NETLIST ?= $(CHIP_BASE).v
 OWN_PARTITION_NETLIST ?= $(DEMOD_FINAL).v
-OWN_TOP_DB ?= $(GIRESUN_RX_FINAL).odb
+OWN_TOP_DB ?= $(CHIP_BASE).odb
 OWN_PARTITION_DB ?= $(DEMOD_FINAL).odb
-OWN_TOP_DEF ?= $(GIRESUN_RX_FINAL).def
+OWN_TOP_DEF ?= $(CHIP_BASE).def
 OWN_PARTITION_DEF ?= $(DEMOD_FINAL).def
 OWN_CORNERS = slow fast
 OWN_TOP_SPEF ?= $(foreach corner,$(OWN_CORNERS),$(corner)=$(HANDOFF_SPEF)/giresun_rx_$(corner).spef)
@@ -16,7 +16,7 @@ KIT_IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 OWN_LIBERTY ?= slow=$(STDCELL_SLOW) slow=$(SRAM_SLOW) slow=$(KIT_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   fast=$(STDCELL_FAST) fast=$(SRAM_FAST) fast=$(KIT_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 OWN_KIT_CELLS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-OWN_TOP_CHAINS ?= $(giresun_rx_RESULTS)/scan_chains.txt
+OWN_TOP_CHAINS ?= $(CHIP_CHAINS)
 OWN_PARTITION_CHAINS ?= $(demod_RESULTS)/scan_chains.txt
 OWN_SIMULATOR ?= $(TOOLS_DIR)/netlist_sim.sh {top} $(THREADS)
 OWN_TIMER ?= $(PNR_EXE)
@@ -64,7 +64,7 @@ own_layout_targets_demod = $(PYTHON) scripts/layout_targets.py demod --def $(OWN
   --lef $(TECH_LEF) $(DEMOD_LEFS)
 
 .PHONY: own-checks own-checks-bad
-own-checks: giresun_rx-eco-signoff-db
+own-checks: $(CHIP_FINAL)
 	rm -rf $(addprefix $(OWN_CHECKS_DIR)/,$(OWN_CHECKS) $(addsuffix .txt,$(OWN_CHECKS)) summary.txt)
 	mkdir -p $(OWN_CHECKS_DIR)
 	failed=""; for check in $(OWN_CHECKS); do \
@@ -205,6 +205,6 @@ power-scenarios:
 	    --out $${out}_demod > $${out}_demod.log 2>&1 || status=1; tail -1 $${out}_demod.log; \
 	  $(PYTHON) scripts/power_scenario.py --scenario signoff/power/$$scenario.toml \
 	    --partition-report $${out}_demod/report.json --out build/signoff/power_$$scenario.toml || { status=1; continue; }; \
-	  signoff run signoff/giresun_rx.toml --only power -j $(SCENARIO_THREADS) -D power_scenario=build/signoff/power_$$scenario.toml \
+	  signoff run signoff/$(CHIP_CONFIG).toml --only power -j $(SCENARIO_THREADS) -D power_scenario=build/signoff/power_$$scenario.toml \
 	    --out $${out}_giresun_rx > $${out}_giresun_rx.log 2>&1 || status=1; tail -1 $${out}_giresun_rx.log; \
 	done; exit $$status

@@ -1,9 +1,13 @@
 # CHIP FINISHING
-# The stage that ends the chip's flow, now the ECO, leaves its database, DEF, netlist and GDS
-# under the level's name in CHIP_DIR, which the sign-off configuration reads too. CHIP_FINAL
-# names that stage.
-CHIP_FINAL ?= giresun_rx-eco-signoff-db
-CHIP_DIR = $(ECO_DIR)
+# The stage that ends the chip's flow, now the ADC format ECO, leaves its database, DEF, netlist
+# and GDS under the level's name in CHIP_DIR, which the sign-off configuration CHIP_CONFIG reads
+# too. CHIP_FINAL names that stage. Release 1.2's chip is finished with
+# CHIP_FINAL=giresun_rx-eco-signoff-db CHIP_DIR=build/flow/giresun_rx/eco CHIP_CONFIG=giresun_rx.
+CHIP_FINAL ?= giresun_rx-adc-format-signoff-db
+CHIP_DIR ?= $(ADC_FORMAT_DIR)
+CHIP_CONFIG ?= giresun_rx_adc_format
+CHIP_BASE = $(CHIP_DIR)/giresun_rx
+CHIP_CHAINS ?= $(ADC_FORMAT_DIR)/scan_chains.txt
 CHIP_SEALED = $(CHIP_DIR)/giresun_rx_sealed.gds
 CHIP_FILLED = $(CHIP_DIR)/giresun_rx_filled.gds
 KLAYOUT_EXE ?= $(shell command -v klayout)
@@ -30,7 +34,7 @@ giresun_rx-fill: giresun_rx-seal
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = $(BUILD)/handoff_spef
 SPEF_DB_demod = $(DEMOD_FINAL)_signoff.odb
-SPEF_DB_giresun_rx = $(GIRESUN_RX_FINAL)_signoff.odb
+SPEF_DB_giresun_rx = $(CHIP_BASE)_signoff.odb
 
 # $(1) level, $(2) corner
 define corner_spef
@@ -54,7 +58,7 @@ handoff-spef: demod-signoff-db $(CHIP_FINAL)
 # stock final netlist, these keep the antenna diodes and the signal bond pads.
 HANDOFF_NETLIST = $(BUILD)/handoff_netlist
 NETLIST_DEF_demod = $(DEMOD_FINAL).def
-NETLIST_DEF_giresun_rx = $(GIRESUN_RX_FINAL).def
+NETLIST_DEF_giresun_rx = $(CHIP_BASE).def
 NETLIST_LEFS_demod = $(TECH_LEF) $(DEMOD_LEFS)
 NETLIST_LEFS_giresun_rx = $(TECH_LEF) $(GIRESUN_RX_LEFS)
 
@@ -87,7 +91,7 @@ SDC_LIBS_demod = VIEW_LIBS
 SDC_LIBS_giresun_rx = ECO_LIBS
 SDC_MODES_demod = $(DEMOD_MODES)
 SDC_MODES_giresun_rx = $(GIRESUN_RX_MODES)
-SIGNOFF_REPORTS = $(REPO)/build/signoff/demod/report.json $(REPO)/build/signoff/giresun_rx/report.json
+SIGNOFF_REPORTS = $(REPO)/build/signoff/demod/report.json $(REPO)/build/signoff/$(CHIP_CONFIG)/report.json
 sdc_stem = $(basename $(notdir $(1)))_$(2)
 
 # $(1) level, $(2) constraints, $(3) corner
@@ -151,10 +155,11 @@ handoff: giresun_rx-fill demod-views handoff-spef handoff-netlist handoff-sdc
 	$(MAKE) handoff-check
 
 # FULL SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off command in full on the
-# partition and on the chip, then the project's own checks. The partition's run starts once its
-# layout and views are built, beside the chip's build, and the own checks start beside the chip's
-# run, since the chip's fill and the partition's extra rule decks each run on one core for most
+# Every level from the committed files to GDS, release 1.2's chip and then the ADC format ECO on
+# it, then the sign-off command in full on the partition and on the changed chip, the project's
+# own checks, the ECO's timing and count report and the proofs of the patched RTL. The
+# partition's run starts once its layout and views are built, beside the chip's build, and the
+# own checks start beside the chip's run, since the chip's fill and the partition's extra rule decks each run on one core for most
 # of an hour. The chip's run waits for the partition's verdict, which its levels check reads.
 # Each part runs even when an earlier one failed, and any failure fails the target.
 SIGNOFF_THREADS ?= $(THREADS)
@@ -171,11 +176,15 @@ signoff:
 	    > $(SIGNOFF_LOGS)/demod.log 2>&1 ) & demod_run=$$!; \
 	$(MAKE) giresun_rx-fill || status=1; \
 	( $(MAKE) own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 ) & own_checks=$$!; \
+	( $(MAKE) giresun_rx-adc-format-report adc-format-equivalence adc-format-equivalence-bad \
+	    > $(SIGNOFF_LOGS)/adc_format.log 2>&1 ) & adc_format=$$!; \
 	wait $$demod_run || status=1; \
 	cat $(SIGNOFF_LOGS)/demod.log; \
-	signoff run signoff/giresun_rx.toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/giresun_rx || status=1; \
+	signoff run signoff/$(CHIP_CONFIG).toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/$(CHIP_CONFIG) || status=1; \
 	wait $$own_checks || status=1; \
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
+	wait $$adc_format || status=1; \
+	grep -E "^(ECO|ADC_FORMAT)|equivalen|NOT-EQUIVALENT|differ" $(SIGNOFF_LOGS)/adc_format.log || true; \
 	exit $$status
 
 # LAYOUT PICTURES
@@ -190,4 +199,4 @@ doc_picture = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(BUILD
 .PHONY: doc-pictures
 doc-pictures: demod-final $(CHIP_FINAL)
 	$(call doc_picture,demod,$(DEMOD_FINAL).def,$(DEMOD_LEFS))
-	$(call doc_picture,giresun_rx,$(GIRESUN_RX_FINAL).def,$(GIRESUN_RX_LEFS))
+	$(call doc_picture,giresun_rx,$(CHIP_BASE).def,$(GIRESUN_RX_LEFS))
