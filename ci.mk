@@ -25,11 +25,11 @@ unit-test: adc-format-copy
 # Mutants joined with the first landing whose bench passed, and coverage at RTL freeze. The
 # chip's RTL and bench are frozen at release 1.2 and locked, so the chip's function checks run on
 # the ADC format ECO's patched copy in their place, and the release's configuration is held to
-# the lock alone.
+# the lock and its design file.
 function-check: adc-format-copy
 	signoff run signoff/giresun_rx_adc_format.toml -j 12 --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/ci_giresun_rx_adc_format
-	signoff run signoff/giresun_rx.toml --only lock --out $(SIGNOFF_OUT)/ci_giresun_rx
+	signoff run signoff/giresun_rx.toml --only lock,design --out $(SIGNOFF_OUT)/ci_giresun_rx
 	signoff run signoff/demod.toml --only lock,design --out $(SIGNOFF_OUT)/ci_demod
 
 # REGISTER EQUIVALENCE WITH THE RELEASES

@@ -28,3 +28,18 @@ giresun_rx,setup_slack_ns,0.223991
 giresun_rx,synth_cells,25768
 giresun_rx,timed_endpoints,28828
 giresun_rx,wire_length_um,2.89586e+06
+giresun_rx_adc_format,bench_band_msps,320
+giresun_rx_adc_format,bench_samples_lost,0
+giresun_rx_adc_format,cell_area_um2,577360
+giresun_rx_adc_format,core_area_um2,6.05674e+06
+giresun_rx_adc_format,die_area_um2,9.97508e+06
+giresun_rx_adc_format,excepted_endpoints,430
+giresun_rx_adc_format,exceptions,9
+giresun_rx_adc_format,hold_slack_ns,0.098793
+giresun_rx_adc_format,max_delays_ns,27.5
+giresun_rx_adc_format,period_ns,7.5
+giresun_rx_adc_format,power_mw,90.5196
+giresun_rx_adc_format,setup_slack_ns,0.275106
+giresun_rx_adc_format,synth_cells,25648
+giresun_rx_adc_format,timed_endpoints,28854
+giresun_rx_adc_format,wire_length_um,2.90915e+06
