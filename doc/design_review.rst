@@ -571,27 +571,27 @@ E-1 to E-5.
      - At 0x1D the register breaks the locked bench's ``spi`` run, which reads 0x1D, writes 0xFFFF to it and expects 0x0000 back. The read returns 0x0003, and the rest of the run decodes offset binary with I and Q swapped.
      - high
      - The register is at 0x1E, and 0x1D and 0x1F stay unused.
-     - the locked bench's ``spi`` run on the patched RTL, in the ECO configuration's ``bench`` check
+     - the locked bench's ``spi`` run on the patched RTL, in the ECO configuration's ``bench`` check (run 60, :doc:`eco_adc_format`), whose added steps also read 0x1D, 0x1F and other neighbours after a write to 0x1E
    * - E-2
      - The sign-off command allows twelve bench runs, and the locked bench has twelve. A new run fails the ``design`` check, and an extra bench does not count at a release, where the chip's mutant figure stands at its bar.
      - high
      - The new checks are steps at the end of existing runs, after their locked checks, and the ``workload`` run is not changed.
-     - the ECO configuration's ``design``, ``bench`` and ``mutants`` checks, whole and with ``--release``
+     - the ECO configuration's ``design``, ``bench`` and ``mutants`` checks in its whole run (run 60: 14 of 14, 18 of 18, 26 of 30 and 19 of 20) and in the release build (:doc:`release_1_3`)
    * - E-3
      - With ``TAPS`` at 3 the delay line holds 45 words (about 11 blocks). A write frame and a reset request frame take at least 1.7 us, so a value that acted at once would mix both formats in every bin for about 11 blocks.
      - medium
      - The written value reads back, and an active copy loads at ``channelizer_restart``. The specification says that a write acts at the next ``adc`` reset.
-     - the bench step that writes the register during traffic, requests the ``adc`` reset and checks the next packets
+     - the ``adc_reset`` run's added step, which writes the register during offset-binary traffic, checks that those packets arrive whole, requests the ``adc`` reset and checks the next packets with both corrections; a hand-made patch whose format acts at once fails it (:doc:`eco_adc_format`)
    * - E-4
      - CI already runs the chip's function checks, which take most of its time. Running them again on the ECO's configuration would double its longest step.
      - medium
      - CI runs them on the ECO's configuration in place of the chip's, whose RTL and bench are frozen and locked, and keeps ``lock`` on every configuration.
-     - the CI time of the first landing with the patch
+     - the CI time of the first landing with the patch (:doc:`release_1_3`)
    * - E-5
      - The own scan check compares each traced chain with release 1.2's chain record, so a longer chain fails it, and in ``shift`` every bit of that chain reaches ``scan_out`` later than in release 1.2.
      - medium
      - The ECO writes its own chain record, which the changed chip's checks read, and the release record gives the new length. Equality with release 1.2 is claimed in ``func`` mode only.
-     - the own check ``scan_shift`` on the changed chip
+     - the own check ``scan_shift`` on the changed chip, which reads the ECO's record (run 60: chain 8 at 2,256 flops, all 10 chains pass)
 
 Smaller corrections made with these: clock leaves are clustered at 8 sinks
 under the kit's fanout limit, so the frozen table may name one new leaf buffer
