@@ -9,13 +9,18 @@ ADC_FORMAT_RTL = $(addprefix $(ADC_FORMAT_COPY)/,$(sort $(GIRESUN_RX_RTL) $(ADC_
 ADC_FORMAT_DIR = $(BUILD)/giresun_rx/adc_format
 ADC_FORMAT_SYNTH = $(ADC_FORMAT_DIR)/synth/giresun_rx.v
 
-# The copy is remade whole each time; the stages after it compare content, not dates.
+# The copy is made whole in a folder of its own and takes the place of the last one only where
+# it differs, leaving out the unit testbenches' build folder, because make signoff runs several
+# makes at once that each make the copy (run 61 patched one copy twice). The stages after it
+# compare content, not dates.
 .PHONY: adc-format-copy adc-format-synth
 adc-format-copy:
-	rm -rf $(ADC_FORMAT_COPY)
-	mkdir -p $(ADC_FORMAT_COPY)
-	cp -r rtl tb tests model design.json $(ADC_FORMAT_COPY)/
-	for patch in $(ADC_FORMAT_PATCHES); do patch -s -p1 -d $(ADC_FORMAT_COPY) < $$patch; done
+	mkdir -p $(dir $(ADC_FORMAT_COPY))
+	new=$$(mktemp -d $(ADC_FORMAT_COPY).XXXXXX) && chmod 755 $$new && \
+	  cp -r rtl tb tests model design.json $$new/ && \
+	  for patch in $(ADC_FORMAT_PATCHES); do patch -s -p1 -d $$new < $$patch || exit 1; done && \
+	  if diff -r -q -x build $$new $(ADC_FORMAT_COPY) > /dev/null 2>&1; then rm -rf $$new; \
+	  else rm -rf $(ADC_FORMAT_COPY) && mv $$new $(ADC_FORMAT_COPY); fi
 
 adc-format-synth: adc-format-copy giresun_rx-synth
 	mkdir -p $(ADC_FORMAT_DIR)
