@@ -169,9 +169,9 @@ Sign-off and own checks
    * - Check
      - Result (run 60)
    * - ``giresun_rx_adc_format``, whole run
-     - RUN60_VERDICT
+     - SIGNOFF PASS, 31 checks passed (``record`` written on this first run; run 61 compares it, :doc:`release_1_3`)
    * - Setup and hold at sign-off
-     - RUN60_SLACK
+     - setup +0.275 ns (``shift`` at the slow corner), hold +0.099 ns; power 90.520 mW on the ``workload`` run
    * - ``frozen``
      - 7 of 7 items passed; placement allows the one removed cell and the clock tree the six new sinks
    * - Flat timing (own check)
