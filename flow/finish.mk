@@ -91,7 +91,7 @@ SDC_LIBS_demod = VIEW_LIBS
 SDC_LIBS_giresun_rx = ECO_LIBS
 SDC_MODES_demod = $(DEMOD_MODES)
 SDC_MODES_giresun_rx = $(GIRESUN_RX_MODES)
-SIGNOFF_REPORTS = $(REPO)/build/signoff/demod/report.json $(REPO)/build/signoff/$(CHIP_CONFIG)/report.json
+SIGNOFF_REPORTS = demod=$(REPO)/build/signoff/demod/report.json giresun_rx=$(REPO)/build/signoff/$(CHIP_CONFIG)/report.json
 sdc_stem = $(basename $(notdir $(1)))_$(2)
 
 # $(1) level, $(2) constraints, $(3) corner

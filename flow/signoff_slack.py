@@ -22,17 +22,19 @@ def digest(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reports", nargs="+", type=Path, help="report.json of each level")
+    parser.add_argument("reports", nargs="+", help="LEVEL=report.json of each level, or a report named as its level")
     parser.add_argument("--repo", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     rows = {}
-    for path in args.reports:
+    for argument in args.reports:
+        given, _, path = argument.rpartition("=")
+        path = Path(path)
         if not path.is_file():
             sys.exit(f"{path} is missing: run make signoff first")
         report = json.loads(path.read_text())
-        level = report["name"]
+        level = given or report["name"]
         if report.get("verdict") != "PASS":
             sys.exit(f"{path}: the verdict is {report.get('verdict')}, not PASS")
 
