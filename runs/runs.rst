@@ -848,3 +848,39 @@ and runs 56 and 57 are release 1.2's build and release bars.
      - as run 58
      - as run 58
      - :doc:`release_1_2`
+   * - 60
+     - chip
+     - ADC format ECO on release 1.2's routed chip (a rebuild equal to run 58's), 50 cells added, 1 removed, none moved; whole run of ``giresun_rx_adc_format`` SIGNOFF PASS, figures recorded; own checks pass with two open items
+     - +0.275 chip
+     - 0
+     - +0.099 chip
+     - n/a
+     - 0
+     - 577,360 chip
+     - 25,648 top / 91,445 placed, 99,739 routed
+     - 51.85% top
+     - :doc:`eco_adc_format`
+   * - 61
+     - both
+     - release 1.3's build: ``make signoff`` from a clean clone of commit 250c71d; release 1.2's chip and the ECO's result equal run 60's DEFs; both whole runs SIGNOFF PASS (30 and 32 checks); its own checks did not start (two makes patched one copy twice), and ran on the same build at commit a07a4a3 with ``make handoff``
+     - +0.337 partition, +0.275 chip
+     - 0
+     - +0.068 partition, +0.099 chip
+     - n/a
+     - 0
+     - 358,110 partition, 577,360 chip
+     - 13,540 partition, 25,648 top / 91,445 placed
+     - 53.36% partition, 51.85% top
+     - :doc:`release_1_3`
+   * - 62
+     - both
+     - release bars on run 61's build: ``demod`` SIGNOFF PASS (30 checks); ``giresun_rx_adc_format`` was still running when this record was written (every check it had reached passed), so release 1.3 is not yet tagged
+     - as run 61
+     - 0
+     - as run 61
+     - n/a
+     - 0
+     - as run 61
+     - as run 61
+     - as run 61
+     - :doc:`release_1_3`
