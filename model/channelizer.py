@@ -78,6 +78,20 @@ def unpack_words(words):
     return i_samples - 0x80, q_samples - 0x80
 
 
+def format_words(words, offset_binary=False, swapped=False):
+    """ADC words as a converter of the given format delivers them, from two's complement words.
+
+    Offset binary inverts bit 7 of each byte, and swapped I and Q exchanges the bytes. The chip's
+    ADC_FORMAT correction is the same operation, so applying it twice gives the words back.
+    """
+    words = np.asarray(words, dtype=np.int64)
+    if swapped:
+        words = ((words & 0xFF) << 8) | ((words >> 8) & 0xFF)
+    if offset_binary:
+        words = words ^ 0x8080
+    return words
+
+
 def bin_frequency(bin_index):
     """Centre of bin `bin_index` in Hz from the ADC centre."""
     return (bin_index - CENTRE_BIN) * 5e6

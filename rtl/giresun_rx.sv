@@ -244,6 +244,8 @@ module giresun_rx #(
   logic         route_write;
   logic [3:0]   route_bin;
   logic [3:0]   route_data;
+  logic [1:0]   adc_format;
+  logic [15:0]  channel_word;
   logic [63:0]  route_shadow;
   logic [63:0]  route_active;
   logic         commit_request;
@@ -271,6 +273,15 @@ module giresun_rx #(
     .word_lost  (word_lost)
   );
 
+  adc_format u_adc_format (
+    .clk      (core_clk_pad),
+    .rst_n    (west_rst_n),
+    .restart  (channelizer_restart),
+    .format   (adc_format),
+    .word_in  (word),
+    .word_out (channel_word)
+  );
+
   channelizer #(
     .TAPS (TAPS)
   ) u_channelizer (
@@ -279,7 +290,7 @@ module giresun_rx #(
     .scan_en    (scan_en_pad),
     .restart    (channelizer_restart),
     .word_valid (word_valid),
-    .word       (word),
+    .word       (channel_word),
     .bins_valid (bins_valid),
     .bins_i     (bins_i),
     .bins_q     (bins_q)
@@ -382,6 +393,7 @@ module giresun_rx #(
     .route_write        (route_write),
     .route_bin          (route_bin),
     .route_data         (route_data),
+    .adc_format         (adc_format),
     .adc_running        (adc_running),
     .host_running       (host_running),
     .adc_ready          (adc_ready),

@@ -20,6 +20,7 @@ module registers (
   output logic             route_write,
   output logic [3:0]       route_bin,
   output logic [3:0]       route_data,
+  output logic [1:0]       adc_format,         // written ADC_FORMAT
 
   // STATUS
   input  logic             adc_running,
@@ -149,6 +150,16 @@ module registers (
 
   assign route_bin = access_address[3:0];
   assign route_data = access_data[3:0];
+
+  // ADC FORMAT
+  // The written value reads back at once, and the channelizer takes it at its next restart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_format <= '0;
+    end else if (access_write && access_address == 7'h1E) begin
+      adc_format <= access_data[1:0];
+    end
+  end
 
   // COUNTERS
   // The 32-bit counts step in two halves to keep the carry out of one cycle. A flag registered
@@ -356,6 +367,7 @@ module registers (
       [6'h14:6'h17]: top_read_value = {7'd0, fifo_level[access_address[1:0]]};
       [6'h18:6'h1B]: top_read_value = fifo_drops[access_address[1:0]];
       6'h1C: top_read_value = trigger_count;
+      6'h1E: top_read_value = {14'd0, adc_format};
       [6'h20:6'h2F]: top_read_value = {12'd0, route_shadow[4 * access_address[3:0] +: 4]};
       [6'h30:6'h3F]: top_read_value = {12'd0, route_active[4 * access_address[3:0] +: 4]};
       default: top_read_value = '0;
