@@ -29,6 +29,20 @@ DEMOD_RESETS = core_rst_n
 GIRESUN_RX_CLOCKS = core_clk adc_clk host_clk spi_clk
 GIRESUN_RX_RESETS = rst_n
 
+# BENCH
+# Both levels' sign-off runs the chip's locked bench with the project's own steps added
+# (tests/bench/giresun_rx_tb.patch). The copy is made in a folder of its own and replaces the
+# last one only where it differs, since parallel makes each make it.
+BENCH_COPY = $(REPO)/build/chip_bench
+
+.PHONY: bench
+bench:
+	mkdir -p $(dir $(BENCH_COPY))
+	new=$$(mktemp -d $(BENCH_COPY).XXXXXX) && chmod 755 $$new && cp -r tb $$new/ && \
+	  patch -s -p1 -d $$new < tests/bench/giresun_rx_tb.patch && \
+	  if diff -r -q $$new $(BENCH_COPY) > /dev/null 2>&1; then rm -rf $$new; \
+	  else rm -rf $(BENCH_COPY) && mv $$new $(BENCH_COPY); fi
+
 # LIBRARIES
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -265,7 +279,6 @@ early-demod early-giresun_rx: early-%: %-report
 	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(REPO)/build/signoff/early_$*
 
 include $(FLOW)/timing.mk
-include $(FLOW)/adc_format.mk
 include $(FLOW)/finish.mk
 -include ci.mk
 -include checks.mk

@@ -1,35 +1,30 @@
 # TESTS AND CI
-# make ci is the test command: model tests, the sign-off command's function checks, coverage and
-# mutants, the partition's flow through global placement with its equivalence proof, the early
-# checks of both levels, and the floorplan and scan targets.
+# make ci is the test command: model tests, the unit testbenches, the sign-off command's function
+# checks with coverage and mutants, the partition's flow through global placement with its
+# equivalence proof, the early checks of both levels, and the floorplan and scan targets.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model-test unit-test function-check
 ci: model-test unit-test function-check ci-flow early-demod early-giresun_rx targets
 
-model-test: adc-format-copy
-	$(PYTHON) -m pytest -q tests/test_model.py
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(PYTHON) -m model.cases --check
-	cd $(ADC_FORMAT_COPY) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # Unit testbenches of the channelizer, the partition's front and back ends, the router, the
 # record path and the top's smoke and trigger tests. The channelizer's bins reach no pin, so
 # their bit-exact check against the model runs on the channelizer's own testbench.
 UNIT_TESTS = channelizer demod_front demod_back router record_path top_smoke
 
-# Each unit testbench runs on the frozen RTL and on the ECO's patched copy.
-unit-test: adc-format-copy
-	status=0; for test in $(UNIT_TESTS); do tests/$$test/run.sh || status=1; done; \
-	for test in $(UNIT_TESTS); do $(ADC_FORMAT_COPY)/tests/$$test/run.sh || status=1; done; exit $$status
+unit-test:
+	status=0; for test in $(UNIT_TESTS); do tests/$$test/run.sh || status=1; done; exit $$status
 
-# Mutants joined with the first landing whose bench passed, and coverage at RTL freeze. The
-# chip's RTL and bench are frozen at release 1.2 and locked, so the chip's function checks run on
-# the ADC format ECO's patched copy in their place, and the release's configuration is held to
-# the lock and its design file.
-function-check: adc-format-copy
-	signoff run signoff/giresun_rx_adc_format.toml -j 12 --only lock,design,bench,coverage,mutants \
-	  --out $(SIGNOFF_OUT)/ci_giresun_rx_adc_format
-	signoff run signoff/giresun_rx.toml --only lock,design --out $(SIGNOFF_OUT)/ci_giresun_rx
+# Mutants joined with the first landing whose bench passed, and coverage at RTL freeze. Both
+# levels run the chip's bench, so the partition's configuration is held to the lock and its
+# design file here.
+function-check: bench
+	signoff run signoff/giresun_rx.toml -j 12 --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/ci_giresun_rx
 	signoff run signoff/demod.toml --only lock,design --out $(SIGNOFF_OUT)/ci_demod
 
 # REGISTER EQUIVALENCE WITH THE RELEASES
@@ -93,35 +88,3 @@ mutant-equivalence-chip_7 mutant-equivalence-partition_93 mutant-equivalence-bad
 	patch -s -d $(MUTANT_EQUIVALENCE_BUILD)/$* -p0 < tests/mutants/$*.patch
 	env REGISTER_EQUIVALENCE_MODE=reset \
 	  $(call register_equivalence,$(MUTANT_EQUIVALENCE_BUILD)/$*/proof,demod,rtl,$(DEMOD_CLOCKS),$(DEMOD_RESETS),$(DEMOD_SYNTH_LIBS),$(DEMOD_BOXES),$(DEMOD_RTL),$(addprefix $(MUTANT_EQUIVALENCE_BUILD)/$*/,$(DEMOD_RTL)),$(DEMOD_SDC),$(DEMOD_LEFS))
-
-# ADC FORMAT EQUIVALENCE
-# The ECO's patched RTL against release 1.2's at the chip's ports from a reset, with both copies
-# of ADC_FORMAT held at 0. Each proof patches a copy of its own, so that it never races the
-# flow's copy. bad_adc_format inverts bit 7 of each byte under format 0, and its target passes
-# only when the proof shows that difference.
-ADC_FORMAT_EQUIVALENCE_BUILD ?= $(REPO)/build/adc_format_equivalence
-ADC_FORMAT_RELEASED_COMMIT = 3de7fe2
-ADC_FORMAT_RELEASED_RTL = $(filter-out rtl/demod_%.sv,$(filter %.sv,$(shell git -C $(REPO) ls-tree --name-only $(ADC_FORMAT_RELEASED_COMMIT) rtl/)))
-ADC_FORMAT_HELD = u_registers.adc_format u_adc_format.active
-ADC_FORMAT_EQUIVALENCE_MODE ?= reset
-
-# $(1) folder, $(2) patch of a wrong design, if any
-adc_format_sources = rm -rf $(1) && mkdir -p $(1)/released && \
-  git -C $(REPO) archive $(ADC_FORMAT_RELEASED_COMMIT) rtl | tar -x -C $(1)/released && \
-  $(MAKE) adc-format-copy ADC_FORMAT_COPY=$(1)/patched $(if $(2),&& patch -s -d $(1)/patched -p0 < $(2))
-
-# $(1) folder, $(2) expected result (equal or different)
-adc_format_equivalence = env REGISTER_EQUIVALENCE_MODE=$(ADC_FORMAT_EQUIVALENCE_MODE) REGISTER_EQUIVALENCE_MIDDLE= \
-  REGISTER_EQUIVALENCE_HELD="$(ADC_FORMAT_HELD)" REGISTER_EQUIVALENCE_EXPECT=$(2) \
-  $(call register_equivalence,$(1)/proof,giresun_rx,netlist,$(GIRESUN_RX_CLOCKS),$(GIRESUN_RX_RESETS),$(REGISTER_EQUIVALENCE_TOP_LIBS),$(GIRESUN_RX_BOXES),$(addprefix $(1)/released/,$(ADC_FORMAT_RELEASED_RTL)),$(addprefix $(1)/patched/,$(sort $(GIRESUN_RX_RTL) $(ADC_FORMAT_NEW_RTL))),$(GIRESUN_RX_SDC),$(CELL_LEFS) $(IO_LEFS))
-
-.PHONY: adc-format-equivalence adc-format-equivalence-bad
-adc-format-equivalence adc-format-equivalence-bad: THREADS = 4
-
-adc-format-equivalence:
-	$(call adc_format_sources,$(ADC_FORMAT_EQUIVALENCE_BUILD)/format_0)
-	$(call adc_format_equivalence,$(ADC_FORMAT_EQUIVALENCE_BUILD)/format_0,equal)
-
-adc-format-equivalence-bad:
-	$(call adc_format_sources,$(ADC_FORMAT_EQUIVALENCE_BUILD)/bad_adc_format,tests/mutants/bad_adc_format.patch)
-	$(call adc_format_equivalence,$(ADC_FORMAT_EQUIVALENCE_BUILD)/bad_adc_format,different)

@@ -11,7 +11,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "giresun_rx_tb",
-    "files": ["tb/giresun_rx_tb.sv"],
+    "files": ["build/chip_bench/tb/giresun_rx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

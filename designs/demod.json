@@ -29,6 +29,7 @@
       "rtl/clock_monitor.sv",
       "rtl/reset_control.sv",
       "rtl/adc_capture.sv",
+      "rtl/adc_format.sv",
       "rtl/channelizer*.sv",
       "rtl/bin_router.sv",
       "rtl/spi_slave.sv",
@@ -39,7 +40,7 @@
       "rtl/host_path.sv",
       "rtl/scan_gate.sv",
       "rtl/giresun_rx.sv",
-      "tb/giresun_rx_tb.sv"
+      "build/chip_bench/tb/giresun_rx_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,9 +1,12 @@
 # ADC FORMAT ECO
+# The record of release 1.3's functional ECO on release 1.2's routed chip. The RTL and model now
+# hold ADC_FORMAT and both levels are laid out from them, so the Makefile no longer includes this
+# file: it runs, with the patches in eco/, at commit f171f41.
 # The patches in eco/ change the chip's RTL, bench, cases and model. They are applied to a copy of
 # those folders under build/, so that the frozen files still rebuild release 1.2's routed chip,
 # which is the start of the ECO. The patched RTL is synthesized with the chip's own settings.
 ADC_FORMAT_COPY = $(REPO)/build/adc_format
-ADC_FORMAT_PATCHES = $(sort $(wildcard eco/*.patch))
+ADC_FORMAT_PATCHES = $(sort $(wildcard eco/*.patch)) tests/bench/giresun_rx_tb.patch
 ADC_FORMAT_NEW_RTL = rtl/adc_format.sv
 ADC_FORMAT_RTL = $(addprefix $(ADC_FORMAT_COPY)/,$(sort $(GIRESUN_RX_RTL) $(ADC_FORMAT_NEW_RTL)))
 ADC_FORMAT_DIR = $(BUILD)/giresun_rx/adc_format
@@ -200,3 +203,35 @@ giresun_rx-adc-format-report: giresun_rx-adc-format-signoff-db
 	    --displaced $(ADC_FORMAT_DIR)/displaced_fillers.txt
 	head -9 $(ADC_FORMAT_DIR)/eco_counts.txt | sed 's/^/ECO counts: /'
 	sed 's/^/ECO counts: frozen except /' $(ADC_FORMAT_DIR)/frozen_except.txt
+
+# ADC FORMAT EQUIVALENCE
+# The ECO's patched RTL against release 1.2's at the chip's ports from a reset, with both copies
+# of ADC_FORMAT held at 0. Each proof patches a copy of its own, so that it never races the
+# flow's copy. bad_adc_format inverts bit 7 of each byte under format 0, and its target passes
+# only when the proof shows that difference.
+ADC_FORMAT_EQUIVALENCE_BUILD ?= $(REPO)/build/adc_format_equivalence
+ADC_FORMAT_RELEASED_COMMIT = 3de7fe2
+ADC_FORMAT_RELEASED_RTL = $(filter-out rtl/demod_%.sv,$(filter %.sv,$(shell git -C $(REPO) ls-tree --name-only $(ADC_FORMAT_RELEASED_COMMIT) rtl/)))
+ADC_FORMAT_HELD = u_registers.adc_format u_adc_format.active
+ADC_FORMAT_EQUIVALENCE_MODE ?= reset
+
+# $(1) folder, $(2) patch of a wrong design, if any
+adc_format_sources = rm -rf $(1) && mkdir -p $(1)/released && \
+  git -C $(REPO) archive $(ADC_FORMAT_RELEASED_COMMIT) rtl | tar -x -C $(1)/released && \
+  $(MAKE) adc-format-copy ADC_FORMAT_COPY=$(1)/patched $(if $(2),&& patch -s -d $(1)/patched -p0 < $(2))
+
+# $(1) folder, $(2) expected result (equal or different)
+adc_format_equivalence = env REGISTER_EQUIVALENCE_MODE=$(ADC_FORMAT_EQUIVALENCE_MODE) REGISTER_EQUIVALENCE_MIDDLE= \
+  REGISTER_EQUIVALENCE_HELD="$(ADC_FORMAT_HELD)" REGISTER_EQUIVALENCE_EXPECT=$(2) \
+  $(call register_equivalence,$(1)/proof,giresun_rx,netlist,$(GIRESUN_RX_CLOCKS),$(GIRESUN_RX_RESETS),$(REGISTER_EQUIVALENCE_TOP_LIBS),$(GIRESUN_RX_BOXES),$(addprefix $(1)/released/,$(ADC_FORMAT_RELEASED_RTL)),$(addprefix $(1)/patched/,$(sort $(GIRESUN_RX_RTL) $(ADC_FORMAT_NEW_RTL))),$(GIRESUN_RX_SDC),$(CELL_LEFS) $(IO_LEFS))
+
+.PHONY: adc-format-equivalence adc-format-equivalence-bad
+adc-format-equivalence adc-format-equivalence-bad: THREADS = 4
+
+adc-format-equivalence:
+	$(call adc_format_sources,$(ADC_FORMAT_EQUIVALENCE_BUILD)/format_0)
+	$(call adc_format_equivalence,$(ADC_FORMAT_EQUIVALENCE_BUILD)/format_0,equal)
+
+adc-format-equivalence-bad:
+	$(call adc_format_sources,$(ADC_FORMAT_EQUIVALENCE_BUILD)/bad_adc_format,tests/mutants/bad_adc_format.patch)
+	$(call adc_format_equivalence,$(ADC_FORMAT_EQUIVALENCE_BUILD)/bad_adc_format,different)

@@ -1,13 +1,12 @@
 # CHIP FINISHING
-# The stage that ends the chip's flow, now the ADC format ECO, leaves its database, DEF, netlist
-# and GDS under the level's name in CHIP_DIR, which the sign-off configuration CHIP_CONFIG reads
-# too. CHIP_FINAL names that stage. Release 1.2's chip is finished with
-# CHIP_FINAL=giresun_rx-eco-signoff-db CHIP_DIR=build/flow/giresun_rx/eco CHIP_CONFIG=giresun_rx.
-CHIP_FINAL ?= giresun_rx-adc-format-signoff-db
-CHIP_DIR ?= $(ADC_FORMAT_DIR)
-CHIP_CONFIG ?= giresun_rx_adc_format
+# The stage that ends the chip's flow, its timing ECO after routing, leaves its database, DEF,
+# netlist and GDS under the level's name in CHIP_DIR, which the sign-off configuration CHIP_CONFIG
+# reads too. CHIP_FINAL names that stage.
+CHIP_FINAL ?= giresun_rx-eco-signoff-db
+CHIP_DIR ?= $(ECO_DIR)
+CHIP_CONFIG ?= giresun_rx
 CHIP_BASE = $(CHIP_DIR)/giresun_rx
-CHIP_CHAINS ?= $(ADC_FORMAT_DIR)/scan_chains.txt
+CHIP_CHAINS ?= $(giresun_rx_RESULTS)/scan_chains.txt
 CHIP_SEALED = $(CHIP_DIR)/giresun_rx_sealed.gds
 CHIP_FILLED = $(CHIP_DIR)/giresun_rx_filled.gds
 KLAYOUT_EXE ?= $(shell command -v klayout)
@@ -155,13 +154,12 @@ handoff: giresun_rx-fill demod-views handoff-spef handoff-netlist handoff-sdc
 	$(MAKE) handoff-check
 
 # FULL SIGN-OFF
-# Every level from the committed files to GDS, release 1.2's chip and then the ADC format ECO on
-# it, then the sign-off command in full on the partition and on the changed chip, the project's
-# own checks, the ECO's timing and count report and the proofs of the patched RTL. The
-# partition's run starts once its layout and views are built, beside the chip's build, and the
-# own checks start beside the chip's run, since the chip's fill and the partition's extra rule decks each run on one core for most
-# of an hour. The chip's run waits for the partition's verdict, which its levels check reads.
-# Each part runs even when an earlier one failed, and any failure fails the target.
+# Every level from the committed files to GDS, then the sign-off command in full on the partition
+# and on the chip, and the project's own checks. The partition's run starts once its layout and
+# views are built, beside the chip's build, and the own checks start beside the chip's run, since
+# the chip's fill and the partition's extra rule decks each run on one core for most of an hour.
+# The chip's run waits for the partition's verdict, which its levels check reads. Each part runs
+# even when an earlier one failed, and any failure fails the target.
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_LOGS = $(REPO)/build/signoff_logs
 
@@ -171,24 +169,21 @@ signoff-build: demod-final demod-views giresun_rx-fill
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	$(MAKE) bench || status=1; \
 	$(MAKE) demod-final demod-views || status=1; \
 	( signoff run signoff/demod.toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/demod \
 	    > $(SIGNOFF_LOGS)/demod.log 2>&1 ) & demod_run=$$!; \
 	$(MAKE) giresun_rx-fill || status=1; \
 	( $(MAKE) own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 ) & own_checks=$$!; \
-	( $(MAKE) giresun_rx-adc-format-report adc-format-equivalence adc-format-equivalence-bad \
-	    > $(SIGNOFF_LOGS)/adc_format.log 2>&1 ) & adc_format=$$!; \
 	wait $$demod_run || status=1; \
 	cat $(SIGNOFF_LOGS)/demod.log; \
 	signoff run signoff/$(CHIP_CONFIG).toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/$(CHIP_CONFIG) || status=1; \
 	wait $$own_checks || status=1; \
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
-	wait $$adc_format || status=1; \
-	grep -E "^(ECO|ADC_FORMAT)|equivalen|NOT-EQUIVALENT|differ" $(SIGNOFF_LOGS)/adc_format.log || true; \
 	exit $$status
 
 # LAYOUT PICTURES
-# The routed partition and the chip after its ECO, drawn from their final DEFs and scaled to
+# The routed partition and the chip after its timing ECO, drawn from their final DEFs and scaled to
 # 720 pixels wide with a 256-colour palette for the README and the run records.
 PICTURE_WIDTH = 720
 doc_picture = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(BUILD)/$(1)_routed_full.png \
