@@ -68,6 +68,46 @@ foreach region $::plan_regions {
   puts "Fence [format %-12s $name] ($x0 $y0) ($x1 $y1): $members cells"
 }
 
+# CLOCK MUXES
+# A clock mux outside a fence is held in a small region at the core's edge beside the pad of its
+# own clock. The global placer sees no clock net, so it placed the mux by its select and test
+# inputs alone: once the host_clk mux landed 1.6 mm west of its pad, its tree then crossed the
+# die back to the east column, and the shift target that the host tree sets rose by 0.29 ns.
+set mux_side [expr {round(20.0 * $dbu)}]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![string match *_clock_mux.u_cell [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set pad ""
+  foreach iterm [[[$inst findITerm A0] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} {
+      set pad [$iterm getInst]
+    }
+  }
+  if {$pad eq ""} {
+    error "no pad drives the clock input of [$inst getName]"
+  }
+  set box [$pad getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x0 [expr {min(max($x - $mux_side / 2, [$core xMin]), [$core xMax] - $mux_side)}]
+  set y0 [expr {min(max($y - $mux_side / 2, [$core yMin]), [$core yMax] - $mux_side)}]
+  foreach blockage [$block getBlockages] {
+    set other [$blockage getBBox]
+    if {[$other xMin] < $x0 + $mux_side && [$other xMax] > $x0 && [$other yMin] < $y0 + $mux_side && [$other yMax] > $y0} {
+      error "the region of [$inst getName] beside [$pad getName] meets a macro's halo"
+    }
+  }
+  set name "[string map {. _} [$inst getName]]_region"
+  set area [odb::dbRegion_create $block $name]
+  $area setRegionType INCLUSIVE
+  odb::dbBox_create $area $x0 $y0 [expr {$x0 + $mux_side}] [expr {$y0 + $mux_side}]
+  [odb::dbGroup_create $area $name] addInst $inst
+  puts [format "Clock mux %-24s held beside %s at (%.1f %.1f)" [$inst getName] [$pad getName] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+}
+
 # OPEN ROWS
 # The rows that a band's fence leaves under the band's SRAMs are for ties, tree and repair
 # buffers. A soft blockage keeps the global placer's logic out of them, and legalization and the
