@@ -68,6 +68,12 @@ module demod_tb;
   bit          expected_cut [4][$];     // a flush may cut the packet or let it through
   int          expected_packets [4];
   int          cut_packets [4];
+  int          write_block [$];         // register writes, each before the samples of its block
+  logic [3:0]  write_index [$];
+  logic [15:0] write_value [$];
+  bit          counted = 1'b0;          // HEADERS and CRC_FAILS are given by the case
+  int          expected_headers;
+  int          expected_fails;
   string       folder;
 
   task automatic load(input string path);
@@ -75,6 +81,9 @@ module demod_tb;
     int channel;
     int cut;
     int count;
+    int block;
+    logic [3:0] index;
+    logic [15:0] value;
     logic [31:0] word;
 
     handle = $fopen({path, "/case.txt"}, "r");
@@ -109,12 +118,29 @@ module demod_tb;
       end
     end
     $fclose(handle);
+
+    handle = $fopen({path, "/writes.txt"}, "r");
+    if (handle != 0) begin
+      while ($fscanf(handle, "%d %d %h", block, index, value) == 3) begin
+        write_block.push_back(block);
+        write_index.push_back(index);
+        write_value.push_back(value);
+      end
+      $fclose(handle);
+    end
+
+    handle = $fopen({path, "/counts.txt"}, "r");
+    if (handle != 0) begin
+      counted = $fscanf(handle, "%d %d", expected_headers, expected_fails) == 2;
+      $fclose(handle);
+    end
   endtask
 
   // REGISTER BUS
 
   // After a flush only a context that has had a symbol event since sets its valid flag again,
-  // so a context that sent chunks after the flush must read valid, and the others may not.
+  // so a context that sent chunks after the flush must read valid, and the others may not. The
+  // quiet contexts of a case that gives its counts may never set theirs.
   bit       flush_seen = 1'b0;
   bit [3:0] active_after_flush = 4'b0000;
 
@@ -148,6 +174,15 @@ module demod_tb;
     end
   endtask
 
+  task automatic write_register(input logic [3:0] index, input logic [15:0] value);
+    @(negedge core_clk);
+    reg_write = 1'b1;
+    reg_address = {4'h4, index};
+    reg_wdata = value;
+    @(negedge core_clk);
+    reg_write = 1'b0;
+  endtask
+
   // DRIVER
 
   int passes = 0;
@@ -171,6 +206,11 @@ module demod_tb;
     for (int block = 0; block < block_count; block++) begin
       int cycles;
       cycles = (block % 3 == 2) ? 6 : 7;
+      while (write_block.size() != 0 && write_block[0] == block) begin
+        write_register(write_index.pop_front(), write_value.pop_front());
+        void'(write_block.pop_front());
+        cycles = cycles - 2;
+      end
       for (int channel = 0; channel < 4; channel++) begin
         @(negedge core_clk);
         flush = block == flush_block && channel == 0;
@@ -188,9 +228,17 @@ module demod_tb;
     end
     repeat (200) @(negedge core_clk);
 
-    read_register(4'd3, 16'(passes), "HEADERS");
-    read_register(4'd4, 16'd0, "CRC_FAILS");
-    if (flush_block < 0) begin
+    if (counted) begin
+      if (passes != expected_headers) begin
+        fail($sformatf("%0d CRC passes, expected %0d", passes, expected_headers));
+      end
+      read_register(4'd3, 16'(expected_headers), "HEADERS");
+      read_register(4'd4, 16'(expected_fails), "CRC_FAILS");
+    end else begin
+      read_register(4'd3, 16'(passes), "HEADERS");
+      read_register(4'd4, 16'd0, "CRC_FAILS");
+    end
+    if (flush_block < 0 && !counted) begin
       read_register(4'd5, 16'h00F0, "STATE");
     end else begin
       check_state_after_flush();
