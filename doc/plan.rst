@@ -137,7 +137,9 @@ different contexts that fall in the same cycle.
 
 The SRAMs power up unknown, so each context has a valid flag in a register,
 cleared by reset and ``flush`` and set by its first write-back. While it is
-clear, the back end uses reset values in place of the read data. The samples
+clear, the back end uses reset values in place of the read data. Each new lock
+of the front end clears the flag too, so the SFD search count restarts at every
+lock, however the lock before it ended. The samples
 RAM keeps the 64 most recent input samples of each context (3.2 us). When the
 preamble detector finds a correlation peak, the interpolator restarts from the
 buffered samples at the detected phase, so no chips are lost to the detection
@@ -541,18 +543,17 @@ Scenarios
   run on the partition first, and the chip's run counts each partition at that
   run's power (``make power-scenarios``).
 
-ADC format ECO
---------------
+ADC word format
+---------------
 
-Release 1.3 adds ``ADC_FORMAT`` (offset binary, swapped I and Q) as a
-functional ECO on release 1.2's routed chip. The partition is not changed, and
-every placed cell of the chip keeps its place. Only the new and changed logic
-is placed and routed.
+``ADC_FORMAT`` (0x1E) takes the ADC's words in offset binary or with I and Q
+swapped. The correction sits in front of the channelizer, so nothing behind it
+changes.
 
 Where the logic sits
   The written value is a two-bit register in the top register file
-  (``u_registers.adc_format``), beside the other SPI registers in the north
-  band, and it reads back at 0x1E. The active copy and the correction form a
+  (``u_registers.adc_format``), with the other registers in the west column,
+  and it reads back at 0x1E. The active copy and the correction form a
   small unit (``u_adc_format``) between the capture FIFO's read register
   (``u_adc_capture.word``) and the first word of the channelizer's delay line
   in the west column. The active copy loads on ``channelizer_restart``. Each of
@@ -576,43 +577,3 @@ Why the restart
   host does. The channelizer discards 4 x ``TAPS`` blocks after a restart,
   which replaces every entry of the delay line, so a format taken at the
   restart never mixes.
-
-The patch
-  Release 1.2's RTL (frozen at commit 3de7fe2), bench, cases, model,
-  constraints and flow stay as they are, so that ``make`` rebuilds release
-  1.2's routed chip as the start of the ECO. The changes are patches in
-  ``eco/`` (RTL, bench and model), which ``make adc-format-copy`` applies to a
-  copy under ``build/``. The bench's additions are steps at the end of existing
-  runs, after their locked checks, because the bench already has the twelve
-  runs that the sign-off command allows. The ``workload`` run is not changed.
-
-Database steps
-  The ECO is a script on release 1.2's routed chip database, with a database
-  saved after each step.
-
-  1. The patched RTL is synthesized with release 1.2's synthesis settings.
-  2. The registers whose next state differs, and the new ones, are found by
-     comparing each register's fan-in cone in the two synthesized netlists by
-     function, not by structure.
-  3. Their cones are copied from the new netlist into the database. Register,
-     pad, macro and partition outputs join the database's nets of the same
-     names. Cells that nothing reads any more are swept.
-  4. The new flops are placed in free sites beside their loads, with every
-     start cell locked. They join a ``core_clk`` leaf net with room under the
-     fanout limit of 8, and go at the end of one of the top's scan chains.
-  5. Incremental global routing, detailed routing, antenna repair, fill
-     cells, the seal ring, metal fill and the GDS follow.
-
-Frozen table
-  The ECO's sign-off configuration starts from release 1.2's routed chip
-  database and keeps the ports, pins, pin order, outline, placement and clock
-  tree. Its exceptions are the cells that the patch removes, the fill cells
-  that new cells displace, the flops and the scan lockup latch that it adds,
-  and a new leaf buffer only where no clock leaf nearby has room.
-
-Scan
-  The new flops lengthen one top chain, and in ``shift`` mode that chain's
-  bits reach ``scan_out`` later than in release 1.2. The ECO therefore writes
-  its own chain record, which the changed chip's scan check reads, and the
-  release record gives the chain's new length for the test program. The chip
-  equals release 1.2 in ``func`` mode only, with ``ADC_FORMAT`` at 0.

@@ -390,6 +390,8 @@ def main(arguments=None):
     parser = argparse.ArgumentParser(description="Write the test cases into tests/cases.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--known", action="append", default=[], metavar="FILE",
+                        help="a file under tests/cases that is listed as differing, which must still differ")
     options = parser.parse_args(arguments)
     if not options.check:
         generate(CASES_DIR)
@@ -400,10 +402,19 @@ def main(arguments=None):
     with tempfile.TemporaryDirectory() as scratch:
         generate(Path(scratch))
         changed = differences(Path(scratch), CASES_DIR)
+    known = {Path(name) for name in options.known}
     for name in changed:
-        print(f"differs: tests/cases/{name}")
-    print("cases match" if not changed else f"{len(changed)} files differ")
-    return 1 if changed else 0
+        print(f"differs: tests/cases/{name}" + (" (listed)" if name in known else ""))
+    for name in sorted(known - set(changed)):
+        print(f"listed but matches: tests/cases/{name}")
+    unlisted = set(changed) - known
+    if not changed:
+        print("cases match")
+    elif not unlisted:
+        print(f"cases match but for the listed files: {len(changed)}")
+    else:
+        print(f"{len(unlisted)} files differ")
+    return 1 if unlisted or known - set(changed) else 0
 
 
 if __name__ == "__main__":

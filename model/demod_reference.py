@@ -111,14 +111,26 @@ TEMPLATE_BITS = sum((1 << position) for position, chip in enumerate(TEMPLATE) if
 WINDOW_MASK = (1 << WINDOW) - 1
 
 
-def window_metric(signs_i, signs_q):
-    """Sign correlation with the Barker template, 0 to 20.
+def shift_sign(signs, value):
+    """Sign word with the sign of `value` shifted in as the newest, bit 19."""
+    return ((signs >> 1) | ((value < 0) << (WINDOW - 1))) & WINDOW_MASK
 
-    Bit j of a sign word holds the sign of sample n - 19 + j.
+
+def pair_score(signs_one, signs_other):
+    """Sign correlation of two signals with the Barker template, 0 to 20."""
+    agree_one = WINDOW - popcount((signs_one ^ TEMPLATE_BITS) & WINDOW_MASK)
+    agree_other = WINDOW - popcount((signs_other ^ TEMPLATE_BITS) & WINDOW_MASK)
+    return abs(agree_one - 10) + abs(agree_other - 10)
+
+
+def window_metric(signs_i, signs_q, signs_sum, signs_difference):
+    """Better score of the pairs (I, Q) and (I + Q, I - Q), 0 to 20.
+
+    Bit j of a sign word holds the sign of sample n - 19 + j. A carrier that
+    leaves I or Q with noise alone puts the preamble on both I + Q and I - Q,
+    so the metric does not depend on the carrier phase.
     """
-    agree_i = WINDOW - popcount((signs_i ^ TEMPLATE_BITS) & WINDOW_MASK)
-    agree_q = WINDOW - popcount((signs_q ^ TEMPLATE_BITS) & WINDOW_MASK)
-    return abs(agree_i - 10) + abs(agree_q - 10)
+    return max(pair_score(signs_i, signs_q), pair_score(signs_sum, signs_difference))
 
 
 # CCK CODEWORDS
@@ -244,6 +256,8 @@ def cordic_vector(x, y):
 class Detector:
     signs_i: int = 0
     signs_q: int = 0
+    signs_sum: int = 0
+    signs_difference: int = 0
     phase: int = 0
     started: bool = False
     window_max: int = 0
@@ -298,6 +312,7 @@ class Context:
     def __init__(self, number, front):
         self.number = number
         self.front = front
+        self.locks = 0                 # preambles locked on, which restart the back end
         self.clear()
 
     def clear(self):
@@ -336,9 +351,11 @@ class Context:
 
     def detect(self, raw_i, raw_q, n):
         d = self.detector
-        d.signs_i = ((d.signs_i >> 1) | ((raw_i < 0) << (WINDOW - 1))) & WINDOW_MASK
-        d.signs_q = ((d.signs_q >> 1) | ((raw_q < 0) << (WINDOW - 1))) & WINDOW_MASK
-        metric = window_metric(d.signs_i, d.signs_q)
+        d.signs_i = shift_sign(d.signs_i, raw_i)
+        d.signs_q = shift_sign(d.signs_q, raw_q)
+        d.signs_sum = shift_sign(d.signs_sum, raw_i + raw_q)
+        d.signs_difference = shift_sign(d.signs_difference, raw_i - raw_q)
+        metric = window_metric(d.signs_i, d.signs_q, d.signs_sum, d.signs_difference)
         turn = (int(((d.signs_q >> 19) & 1) == ((d.signs_i >> 18) & 1))
                 + int(((d.signs_i >> 19) & 1) != ((d.signs_q >> 18) & 1)))
         found = None
@@ -374,6 +391,7 @@ class Context:
     def lock(self, peak_sample, n):
         start = 8 * peak_sample - RESTART_BACK
         first = max(start >> 3, n + 1 - self.fill)
+        self.locks += 1
         self.locked = True
         self.mode = SEARCH
         self.interpolator = Interpolator(

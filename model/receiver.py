@@ -52,11 +52,17 @@ class Reception:
 
 def receive_bin(samples_i, samples_q, bin_number):
     front = ref.DemodFront()
+    context = front.contexts[0]
     back = SearchingBackEnd()
     receptions = []
     sfd_block = -1
     for block, (raw_i, raw_q) in enumerate(zip(samples_i, samples_q)):
-        for symbol in front.sample(0, int(raw_i), int(raw_q)):
+        locks = context.locks
+        symbols = front.sample(0, int(raw_i), int(raw_q))
+        # Every new lock restarts the back end, its search count included
+        if context.locks != locks:
+            back.reset()
+        for symbol in symbols:
             searching = back.state == "sfd"
             count = len(back.packets)
             mode = back.symbol(symbol.bits, symbol.count)

@@ -130,6 +130,8 @@ module demod (
   logic [1:0] symbol_context;
   logic [7:0] symbol_bits;
   logic [3:0] symbol_bit_count;
+  logic       lock;
+  logic [1:0] lock_context;
 
   demod_front u_front (
     .clk              (core_clk),
@@ -149,7 +151,9 @@ module demod (
     .symbol_valid     (symbol_valid),
     .symbol_context   (symbol_context),
     .symbol_bits      (symbol_bits),
-    .symbol_bit_count (symbol_bit_count)
+    .symbol_bit_count (symbol_bit_count),
+    .lock             (lock),
+    .lock_context     (lock_context)
   );
 
   // BACK END
@@ -167,6 +171,8 @@ module demod (
     .symbol_context   (symbol_context),
     .symbol_bits      (symbol_bits),
     .symbol_bit_count (symbol_bit_count),
+    .lock             (lock),
+    .lock_context     (lock_context),
     .flush            (flush_back),
     .context_enable   (context_enable),
     .long_enable      (long_enable),

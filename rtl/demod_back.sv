@@ -7,6 +7,8 @@ module demod_back (
   input  logic [1:0]  symbol_context,
   input  logic [7:0]  symbol_bits,
   input  logic [3:0]  symbol_bit_count,
+  input  logic        lock,              // the front end gains a lock
+  input  logic [1:0]  lock_context,
   input  logic        flush,
   input  logic [3:0]  context_enable,
   input  logic        long_enable,
@@ -160,7 +162,8 @@ module demod_back (
 
   // The valid flag is taken while word 0 is on its way, which keeps its
   // select off the update. Only a flush or a disable, which cancel the
-  // event, can change it before the update.
+  // event, can change it before the update. A lock clears it too, but never
+  // while an event of its context is in flight (see CONTEXT FLAGS).
   logic event_known;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,6 +275,16 @@ module demod_back (
 
   // CONTEXT FLAGS
 
+  // A new lock clears the context's flags as a flush does, so that the SFD
+  // search count and the rest of word 1 start from their reset values at
+  // every lock, however the last one ended. The lock comes at least two
+  // detector windows (40 samples) after the last symbol of its context, and
+  // the queue and the pipeline drain in under 16 cycles, so no write-back of
+  // the old lock can set the valid flag again.
+  logic [3:0] cleared;
+
+  assign cleared = {4{flush}} | ~context_enable | ({3'd0, lock} << lock_context);
+
   logic [1:0] emit_kind;
   logic       pipeline_chunk;       // a chunk is due, unless flush or a disable cancels it
   logic       emit_pipeline;
@@ -301,7 +314,7 @@ module demod_back (
       end
     end else begin
       for (int index = 0; index < 4; index++) begin
-        if (flush || !context_enable[index]) begin
+        if (cleared[index]) begin
           valid_flags[index] <= 1'b0;
           open_flags[index] <= 1'b0;
         end else if (commit_context == 2'(index)) begin
@@ -319,7 +332,7 @@ module demod_back (
           end
         end
         pending_ends[index] <= (pending_ends[index] && !pending_pick[index])
-                               || ((flush || !context_enable[index]) && open_flags[index]);
+                               || (cleared[index] && open_flags[index]);
       end
     end
   end

@@ -17,14 +17,20 @@ module demod_front (
   output logic        symbol_valid,
   output logic [1:0]  symbol_context,
   output logic [7:0]  symbol_bits,
-  output logic [3:0]  symbol_bit_count
+  output logic [3:0]  symbol_bit_count,
+  output logic        lock,               // a context gains a lock
+  output logic [1:0]  lock_context
 );
 
   // Reset values for the partition's DETECT and AGC_TARGET registers.
   // DETECT is the sign-correlation peak, 0 to 20, that a window must reach to
-  // count towards a lock. Noise alone averages 3.6 and reaches 12 in about one
-  // sample in 2,500; a preamble at 20 dB SNR peaks at 18 on average, 11 at
-  // the least. AGC_TARGET is the mean |I| + |Q| of the scaled 8-bit samples:
+  // count towards a lock. Noise from the channelizer averages 4.4 and reaches
+  // 12 in one sample in 1,000 and in one window in 50. Three such windows in
+  // step, which a lock needs, come about once in 6 million windows, so a
+  // context that hears only noise locks about every 6 s. A preamble at 20 dB
+  // SNR peaks at 18.7 on average and 14 at the least, at any carrier phase.
+  // The model tests measure these figures (tests/test_model.py).
+  // AGC_TARGET is the mean |I| + |Q| of the scaled 8-bit samples:
   // 40 puts the rms near 25 a rail, within a factor of 1.4 either way (the
   // gain moves in 6 dB steps), so peaks of 3.6 times the rms still fit.
   localparam logic [15:0] DETECT_RESET = 16'd12;
@@ -37,8 +43,6 @@ module demod_front (
   logic [3:0]      fresh;
   logic [3:0]      rerun;
   logic [3:0]      symbol_fresh;
-  logic            lock;
-  logic [1:0]      lock_context;
   logic [6:0]      lock_read;
   logic [2:0]      lock_phase;
   logic            lost;

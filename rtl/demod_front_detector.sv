@@ -33,33 +33,51 @@ module demod_front_detector (
   localparam logic [2:0] PEAK_PHASE = 3'd5;             // and eighths of a sample
 
   // SIGN HISTORY
+  // The signs of I + Q and I - Q are kept beside those of I and Q. A carrier
+  // near a multiple of 90 degrees leaves one of I and Q with noise alone, and
+  // one near an odd multiple of 45 degrees does the same to I + Q or I - Q,
+  // but never to both pairs at once.
 
-  logic [3:0][37:0] histories;
-  logic [37:0]      history;
+  logic [3:0][75:0] histories;
+  logic [75:0]      history;
+  logic [12:0]      sum;
+  logic [12:0]      difference;
   logic [19:0]      window_i;
   logic [19:0]      window_q;
+  logic [19:0]      window_sum;
+  logic [19:0]      window_difference;
 
-  assign history = fresh[take_context] ? 38'd0 : histories[take_context];
-  assign window_i = {take_i[11], history[37:19]};
-  assign window_q = {take_q[11], history[18:0]};
+  assign sum = {take_i[11], take_i} + {take_q[11], take_q};
+  assign difference = {take_i[11], take_i} - {take_q[11], take_q};
+  assign history = fresh[take_context] ? 76'd0 : histories[take_context];
+  assign window_i = {take_i[11], history[75:57]};
+  assign window_q = {take_q[11], history[56:38]};
+  assign window_sum = {sum[12], history[37:19]};
+  assign window_difference = {difference[12], history[18:0]};
 
-  demod_front_bank #(.WIDTH(38)) u_histories (
+  demod_front_bank #(.WIDTH(76)) u_histories (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      ({3'd0, take} << take_context),
-    .write_data ({4{{window_i[19:1], window_q[19:1]}}}),
+    .write_data ({4{{window_i[19:1], window_q[19:1], window_sum[19:1], window_difference[19:1]}}}),
     .entries    (histories)
   );
 
   logic [19:0] differ_i;
   logic [19:0] differ_q;
+  logic [19:0] differ_sum;
+  logic [19:0] differ_difference;
   logic [4:0]  count_i;
   logic [4:0]  count_q;
+  logic [4:0]  count_sum;
+  logic [4:0]  count_difference;
   logic [1:0]  turn;
 
   assign differ_i = window_i ^ TEMPLATE;
   assign differ_q = window_q ^ TEMPLATE;
+  assign differ_sum = window_sum ^ TEMPLATE;
+  assign differ_difference = window_difference ^ TEMPLATE;
 
   // A channel 5 MHz off the bin's centre turns about 90 degrees a sample,
   // which shows in the signs of this sample against the one before.
@@ -68,9 +86,13 @@ module demod_front_detector (
   always_comb begin
     count_i = 5'd0;
     count_q = 5'd0;
+    count_sum = 5'd0;
+    count_difference = 5'd0;
     for (int bit_index = 0; bit_index < 20; bit_index++) begin
       count_i = count_i + 5'(differ_i[bit_index]);
       count_q = count_q + 5'(differ_q[bit_index]);
+      count_sum = count_sum + 5'(differ_sum[bit_index]);
+      count_difference = count_difference + 5'(differ_difference[bit_index]);
     end
   end
 
@@ -78,6 +100,8 @@ module demod_front_detector (
   logic [1:0] count_context;
   logic [4:0] count_taken_i;
   logic [4:0] count_taken_q;
+  logic [4:0] count_taken_sum;
+  logic [4:0] count_taken_difference;
   logic [1:0] count_turn;
   logic [6:0] count_index;
   logic [6:0] count_fill;
@@ -88,6 +112,8 @@ module demod_front_detector (
       count_context <= 2'd0;
       count_taken_i <= 5'd0;
       count_taken_q <= 5'd0;
+      count_taken_sum <= 5'd0;
+      count_taken_difference <= 5'd0;
       count_turn <= 2'd0;
       count_index <= 7'd0;
       count_fill <= 7'd0;
@@ -96,6 +122,8 @@ module demod_front_detector (
       count_context <= take_context;
       count_taken_i <= count_i;
       count_taken_q <= count_q;
+      count_taken_sum <= count_sum;
+      count_taken_difference <= count_difference;
       count_turn <= turn;
       count_index <= take_index;
       count_fill <= take_fill;
@@ -103,12 +131,23 @@ module demod_front_detector (
   end
 
   // METRIC
+  // Each pair scores |count - 10| summed over its two signals, and the
+  // better pair gives the metric.
 
   logic [4:0] distance_i;
   logic [4:0] distance_q;
+  logic [4:0] distance_sum;
+  logic [4:0] distance_difference;
+  logic [4:0] score_rails;
+  logic [4:0] score_diagonals;
 
   assign distance_i = (count_taken_i > 5'd10) ? count_taken_i - 5'd10 : 5'd10 - count_taken_i;
   assign distance_q = (count_taken_q > 5'd10) ? count_taken_q - 5'd10 : 5'd10 - count_taken_q;
+  assign distance_sum = (count_taken_sum > 5'd10) ? count_taken_sum - 5'd10 : 5'd10 - count_taken_sum;
+  assign distance_difference = (count_taken_difference > 5'd10) ? count_taken_difference - 5'd10
+                                                                : 5'd10 - count_taken_difference;
+  assign score_rails = distance_i + distance_q;
+  assign score_diagonals = distance_sum + distance_difference;
 
   logic       metric_valid;
   logic [1:0] metric_context;
@@ -128,7 +167,7 @@ module demod_front_detector (
     end else begin
       metric_valid <= count_valid && !flush;
       metric_context <= count_context;
-      metric <= distance_i + distance_q;
+      metric <= (score_diagonals > score_rails) ? score_diagonals : score_rails;
       metric_turn <= count_turn;
       metric_index <= count_index;
       metric_fill <= count_fill;

@@ -1,4 +1,5 @@
 import ast
+import dataclasses
 import shutil
 import subprocess
 import sys
@@ -10,7 +11,8 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import band, cases, channelizer, chunks, dsss  # noqa: E402
+from model import band, cases, channelizer, chunks, dsss, receiver  # noqa: E402
+from model import demod_reference as ref  # noqa: E402
 
 
 # FIGURES FROM IEEE STD 802.11-2020
@@ -359,6 +361,201 @@ def test_swapped_iq_mirrors_every_bin():
         assert abs(turn - step) < 0.01 and abs(turn_mirror + step) < 0.01, bin_number
 
 
+# PREAMBLE DETECTOR AND SFD SEARCH
+
+# A bin passes about a fifth of the band's noise, so the SNR in a bin is 6.9 dB above the SNR
+# over the 80 MHz that band.analog() takes.
+BIN_SNR_GAIN_DB = 6.9
+
+
+def air_bins(parts, duration_words, seed, bin_snr_db):
+    """Bins of ADC words that carry placed packets at a lone channel's level, with noise.
+
+    `parts` holds (placement, words) pairs. A packet is cut `words` words after its first one,
+    or sent whole where that is None.
+    """
+    signal = np.zeros(duration_words, dtype=complex)
+    for placement, words in parts:
+        start, baseband = band.packet_signal(placement)
+        if words is not None:
+            baseband = baseband[:placement.first_word + words - start]
+        signal[start:start + len(baseband)] += (
+            band.LONE_RMS * baseband * band.carrier(placement, start, len(baseband)))
+    generator = np.random.default_rng([seed, 2])
+    noise_rms = band.LONE_RMS * 10 ** (-(bin_snr_db - BIN_SNR_GAIN_DB) / 20)
+    signal += noise_rms / np.sqrt(2) * (generator.standard_normal(duration_words)
+                                        + 1j * generator.standard_normal(duration_words))
+    return channelizer.channelize(band.quantize(signal), receiver.TAPS)
+
+
+def sign_mismatches(values):
+    """Signs that differ from the template, in the 20 samples up to each sample from 19 on."""
+    template = np.array([(ref.TEMPLATE_BITS >> position) & 1 for position in range(ref.WINDOW)])
+    signs = (np.asarray(values) < 0).astype(np.int64)
+    return (np.lib.stride_tricks.sliding_window_view(signs, ref.WINDOW) ^ template).sum(axis=1)
+
+
+def detector_scores(samples_i, samples_q):
+    """Scores of the pairs (I, Q) and (I + Q, I - Q) at each sample from sample 19 on."""
+    samples_i = np.asarray(samples_i, dtype=np.int64)
+    samples_q = np.asarray(samples_q, dtype=np.int64)
+    rails = np.abs(sign_mismatches(samples_i) - 10) + np.abs(sign_mismatches(samples_q) - 10)
+    diagonals = (np.abs(sign_mismatches(samples_i + samples_q) - 10)
+                 + np.abs(sign_mismatches(samples_i - samples_q) - 10))
+    return rails, diagonals
+
+
+def windows_of(values):
+    """Whole windows of per-sample values that start at sample 19, as a fresh context's.
+
+    The first window is samples 20 to 39.
+    """
+    count = (len(values) - 1) // ref.WINDOW
+    return values[1:1 + count * ref.WINDOW].reshape(count, ref.WINDOW)
+
+
+def test_detector_scores_follow_the_model():
+    bins_i, bins_q = air_bins([], 80 * 200, 4, 20.0)
+    samples_i, samples_q = bins_i[:, 3].tolist(), bins_q[:, 3].tolist()
+    rails, diagonals = detector_scores(samples_i, samples_q)
+    detector = ref.Detector()
+    for n, (value_i, value_q) in enumerate(zip(samples_i, samples_q)):
+        detector.signs_i = ref.shift_sign(detector.signs_i, value_i)
+        detector.signs_q = ref.shift_sign(detector.signs_q, value_q)
+        detector.signs_sum = ref.shift_sign(detector.signs_sum, value_i + value_q)
+        detector.signs_difference = ref.shift_sign(detector.signs_difference, value_i - value_q)
+        if n >= ref.WINDOW - 1:
+            metric = ref.window_metric(detector.signs_i, detector.signs_q, detector.signs_sum,
+                                       detector.signs_difference)
+            assert metric == max(rails[n - 19], diagonals[n - 19]), n
+
+
+# A 5.5 Mb/s short preamble packet with no carrier offset, at 20 dB in its bin, at 32 carrier
+# phases. The window peaks during SYNC are the figures given with DETECT's reset value.
+PHASE_STEPS = 32
+PREAMBLE_PEAK_MEAN = 18.5
+PREAMBLE_PEAK_LEAST = 14
+
+
+def test_preamble_found_at_every_carrier_phase():
+    peaks = []
+    rail_peaks = []
+    for step in range(PHASE_STEPS):
+        packet = band.Packet(2, 5.0, bytes(range(4)), 5.5, True)
+        placement = dataclasses.replace(band.place([packet], step)[0],
+                                        phase=2 * np.pi * step / PHASE_STEPS)
+        bins_i, bins_q = air_bins([(placement, None)], placement.last_word + 800, step, 20.0)
+        samples_i, samples_q = bins_i[:, packet.bin], bins_q[:, packet.bin]
+
+        receptions = receiver.receive_bin(samples_i, samples_q, packet.bin)
+        expected = chunks.packet_chunks(packet.bin, packet.psdu, packet.rate_mbps, True)
+        assert [reception.chunks for reception in receptions] == [expected], step
+
+        # whole windows within SYNC
+        start = (placement.first_word // channelizer.DECIMATION
+                 - channelizer.DECIMATION * receiver.TAPS)
+        first = start // ref.WINDOW
+        last = (start + dsss.SHORT_SYNC_BITS * ref.WINDOW) // ref.WINDOW - 2
+        rails, diagonals = detector_scores(samples_i, samples_q)
+        peaks.extend(windows_of(np.maximum(rails, diagonals)).max(axis=1)[first:last])
+        rail_peaks.extend(windows_of(rails).max(axis=1)[first:last])
+
+    assert np.mean(peaks) >= PREAMBLE_PEAK_MEAN and min(peaks) >= PREAMBLE_PEAK_LEAST
+    # The I and Q pair alone falls below DETECT at some of these phases
+    assert min(rail_peaks) < ref.DETECT_RESET
+
+
+# Every bin of 20 ms of ADC noise, 6.4 million samples, gives the figures stated with DETECT's
+# reset value. A false lock needs three centred windows in a row whose peaks reach DETECT and
+# stay in step, which is too rare to count here. Its rate is estimated from the share of such
+# windows and the share of pairs of them in step, with the windows taken as independent. That
+# estimate is checked against the locks counted at a lower threshold.
+NOISE_WORDS = 80 * 20000
+NOISE_MEAN = (4.3, 4.5)
+NOISE_SAMPLES = (1 / 1150, 1 / 900)        # share of samples that reach DETECT's reset value
+NOISE_WINDOWS = (1 / 58, 1 / 46)           # share of windows whose peak reaches it
+NOISE_LOCKS = (1e-7, 3e-7)                 # estimated false locks a window
+COUNTED_THRESHOLD = 10
+
+
+def window_counts(peaks, positions, skews, threshold):
+    """Locks that the detector makes on these windows, centred windows whose peaks reach
+    `threshold`, pairs of such windows in a row, and the pairs whose peaks are in step."""
+    tall = (peaks >= threshold) & (np.abs(skews - ref.SKEW_CENTRE) <= ref.SKEW_MARGIN)
+    steps = (positions[1:] - positions[:-1]) % ref.WINDOW
+    steady = (steps <= 1) | (steps == ref.WINDOW - 1)
+    pairs = tall[1:] & tall[:-1]
+    run = 0
+    locks = 0
+    for index in range(1, len(peaks)):
+        if not tall[index]:
+            run = 0
+        elif steady[index - 1]:
+            run = min(run + 1, ref.DETECT_RUN)
+        else:
+            run = 1
+        if run == ref.DETECT_RUN:
+            locks += 1
+            run = 0
+    return np.array([locks, tall.sum(), pairs.sum(), (pairs & steady).sum()])
+
+
+def test_detector_false_locks_on_noise():
+    generator = np.random.default_rng(31)
+    noise = np.clip(np.round(8 * generator.standard_normal((2, NOISE_WORDS))), -128, 127)
+    words = channelizer.pack_words(noise[0].astype(np.int64), noise[1].astype(np.int64))
+    bins_i, bins_q = channelizer.channelize(words, receiver.TAPS)
+    metric_sum = samples = high_samples = windows = high_windows = 0
+    counted = np.zeros(4)
+    detected = np.zeros(4)
+    for bin_number in range(channelizer.BINS):
+        samples_i, samples_q = bins_i[:, bin_number], bins_q[:, bin_number]
+        rails, diagonals = detector_scores(samples_i, samples_q)
+        metric = np.maximum(rails, diagonals)
+        metric_sum += metric.sum()
+        samples += len(metric)
+        high_samples += (metric >= ref.DETECT_RESET).sum()
+
+        peaks = windows_of(metric).max(axis=1)
+        positions = windows_of(metric).argmax(axis=1)
+        signs_i = samples_i < 0
+        signs_q = samples_q < 0
+        turns = (signs_q[1:] == signs_i[:-1]).astype(int) + (signs_i[1:] != signs_q[:-1])
+        skews = windows_of(turns[18:]).sum(axis=1)
+        windows += len(peaks)
+        high_windows += (peaks >= ref.DETECT_RESET).sum()
+        counted += window_counts(peaks, positions, skews, COUNTED_THRESHOLD)
+        detected += window_counts(peaks, positions, skews, ref.DETECT_RESET)
+
+    assert NOISE_MEAN[0] <= metric_sum / samples <= NOISE_MEAN[1]
+    assert NOISE_SAMPLES[0] <= high_samples / samples <= NOISE_SAMPLES[1]
+    assert NOISE_WINDOWS[0] <= high_windows / windows <= NOISE_WINDOWS[1]
+
+    # Pairs in step are taken from the lower threshold, where there are enough of them
+    steady = counted[3] / counted[2]
+
+    def lock_rate(tall_windows):
+        return (tall_windows / windows) ** ref.DETECT_RUN * steady ** (ref.DETECT_RUN - 1)
+
+    assert 0.6 < counted[0] / (lock_rate(counted[1]) * windows) < 1.6
+    assert NOISE_LOCKS[0] <= lock_rate(detected[1]) <= NOISE_LOCKS[1]
+
+
+# A cut preamble, which the context locks on and loses, then a whole packet on the same bin. A
+# search count left from the first lock would time out during the second packet's SYNC, and the
+# search that follows would not gather 16 bits before its SFD ends.
+def test_search_count_starts_at_every_lock():
+    for seed in range(4):
+        cut = band.Packet(3, 5.0, bytes(4), 1, False)
+        whole = band.Packet(3, 57.0, bytes(range(7)), 1, False)
+        placements = band.place([cut, whole], seed)
+        bins_i, bins_q = air_bins([(placements[0], 80 * 12), (placements[1], None)],
+                                  placements[1].last_word + 800, seed, 20.0)
+        receptions = receiver.receive_bin(bins_i[:, whole.bin], bins_q[:, whole.bin], whole.bin)
+        expected = chunks.packet_chunks(whole.bin, whole.psdu, whole.rate_mbps, False)
+        assert [reception.chunks for reception in receptions] == [expected], seed
+
+
 # COMMITTED CASES
 
 def read_packets(path):
@@ -404,11 +601,25 @@ def test_case_decodes(builder):
     assert damaged > 0 or not case.decoded
 
 
+# The locked margins case holds payload words that the receiver decoded before the preamble
+# detector's metric took the better of two sign pairs (signoff/pending, cases_margins).
+KNOWN_CASE_DIFFERENCES = ["margins/packets.txt"]
+
+
 def test_cases_check_passes():
-    result = subprocess.run([sys.executable, "-m", "model.cases", "--check"], cwd=ROOT,
+    known = [argument for name in KNOWN_CASE_DIFFERENCES for argument in ("--known", name)]
+    result = subprocess.run([sys.executable, "-m", "model.cases", "--check", *known], cwd=ROOT,
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "cases match" in result.stdout
+
+
+def test_cases_check_fails_on_a_listed_file_that_matches():
+    result = subprocess.run([sys.executable, "-m", "model.cases", "--check", "--known", "stop/adc.hex",
+                             *[argument for name in KNOWN_CASE_DIFFERENCES for argument in ("--known", name)]],
+                            cwd=ROOT, capture_output=True, text=True, timeout=120)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "listed but matches: tests/cases/stop/adc.hex" in result.stdout
 
 
 def test_cases_check_sees_a_changed_word(tmp_path):
