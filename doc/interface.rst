@@ -110,6 +110,12 @@ The bin router maps every bin to a (partition, context) pair. Out of reset bin
 ``b`` goes to partition ``b / 4``, context ``b mod 4``. Each partition receives
 the samples of one block on four consecutive core cycles, context 0 first.
 
+Channels 5 MHz apart overlap, and a channel also shows in the bins 5 and
+10 MHz from its own. The preamble detector ignores a window whose samples turn
+as a channel 5 MHz off centre does, but that does not keep every packet to its
+own bin. A strong packet can also be decoded in the bins up to two away from
+its own, and is then sent under each bin's number.
+
 ADC word format
 ---------------
 
@@ -222,7 +228,8 @@ extension bit is set at 11 Mb/s. Its frame check sequence is passed on and not
 checked. The two header chunks are written as soon as SIGNAL, SERVICE and
 LENGTH are in, before the CRC has been checked, so the CRC result is known only
 from the end chunk and from ``trigger``. A header whose CRC fails gives its two
-header chunks and an end chunk, and no payload.
+header chunks, no payload, and an end chunk whose rate field gives the rate
+that SIGNAL names.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +237,7 @@ header chunks and an end chunk, and no payload.
    * - Status bit
      - Meaning
    * - 0
-     - header CRC good
+     - header CRC good, or 0 where the packet ended before its CRC was checked
    * - 1
      - truncated: chunks of this packet were lost, or it was cut by a clock stop, a domain reset, a flush or a router commit
    * - 3:2
@@ -260,7 +267,8 @@ skipped.
 ``host_pause`` is taken on the rising edge of ``host_clk``. When it is first
 high at edge n, at most two more bytes are transferred, at edges n+1 and n+2,
 and ``host_valid`` stays low from then until ``host_pause`` has been low at an
-edge. The chunk then continues where it stopped.
+edge. If m is the first edge at which ``host_pause`` is low again, the next
+byte is transferred at edge m+2. The chunk then continues where it stopped.
 
 A record FIFO holds 256 words. Header and payload chunks are written only while
 fewer than 252 words are stored, so four words stay reserved for end chunks, one
@@ -324,8 +332,8 @@ Registers
 Addresses are seven bits. The top's registers are at 0x00 to 0x3F. Partition
 ``p`` has its 16 registers at ``0x40 + 16 p``. Unused addresses read 0 and
 ignore writes. Counters wrap unless marked otherwise. Reading the low half of a
-32-bit counter stores its high half, which the next read of the high half
-returns.
+32-bit counter stores its high half, which the next read of that high half
+returns. Each 32-bit counter keeps its own stored high half.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +357,7 @@ returns.
      - ``STATUS``
      - R
      - see text
-     - bit 0 ``adc_clk`` running, bit 1 ``host_clk`` running, bit 2 ``adc`` side ready, bit 3 ``host`` side ready, bit 4 router commit pending, bit 5 last commit rejected, bit 6 host reset in progress
+     - bit 0 ``adc_clk`` running, bit 1 ``host_clk`` running, bit 2 ``adc`` side ready, bit 3 ``host`` side ready, bit 4 router commit pending, bit 5 last commit rejected, bit 6 host reset in progress (from ``rst_n``, a ``CONTROL`` request or a declared ``host_clk`` stop until the host side is ready again)
    * - 0x03, 0x04
      - ``UPTIME``
      - R
@@ -389,12 +397,12 @@ returns.
      - ``FIFO_DROPS<p>``
      - R
      - 0
-     - chunks refused by record FIFO p, saturating
+     - chunks not written to record FIFO p (each refused chunk, the later header and payload chunks of its packet, and every chunk of a packet dropped whole, its end chunk included), saturating
    * - 0x1C
      - ``TRIGGERS``
      - R
      - 0
-     - header CRC passes seen by the trigger logic
+     - header CRC passes of all partitions, so that passes of n partitions in one cycle add n
    * - 0x1E
      - ``ADC_FORMAT``
      - RW
@@ -404,7 +412,7 @@ returns.
      - ``ROUTE<b>``
      - RW
      - b
-     - shadow table entry of bin b: partition in bits 3:2, context in bits 1:0
+     - shadow table entry of bin b: partition in bits 3:2, context in bits 1:0; bits 15:4 read 0 and ignore writes
    * - 0x30 + b
      - ``ACTIVE_ROUTE<b>``
      - R
@@ -429,13 +437,13 @@ Each partition has the following registers, at ``0x40 + 16 p + r``.
    * - 1
      - ``DETECT``
      - RW
-     - set by the design
-     - Barker correlation threshold for preamble detection
+     - 0x000C
+     - preamble detection threshold, compared with the peak score of a window; all 16 bits are kept
    * - 2
      - ``AGC_TARGET``
      - RW
-     - set by the design
-     - magnitude the AGC holds the samples to
+     - 0x0028
+     - magnitude the AGC holds the samples to; all 16 bits are kept
    * - 3
      - ``HEADERS``
      - R
@@ -450,12 +458,24 @@ Each partition has the following registers, at ``0x40 + 16 p + r``.
      - ``STATE``
      - R
      - 0
-     - bits 3:0 packet open in contexts 0 to 3, bits 7:4 state RAM valid flags
+     - bits 3:0 packet open in contexts 0 to 3, bits 7:4 state RAM valid flags (a flag is cleared by a flush, a disable or a new lock of its context, and set when the back end writes back the first symbol of the context after it)
    * - 6
      - ``EVENTS_DROPPED``
      - R
      - 0
      - symbol events that found the event queue full, saturating
+
+The preamble detector of a context works on windows of 20 samples. At every
+sample it correlates the signs of the last 20 samples with the Barker template,
+for two pairs of signals: I and Q, and I + Q and I - Q. With c1 and c2 the
+matches of the two signals of a pair, the sample scores
+``|c1 - 10| + |c2 - 10|`` for the better pair, so the score does not depend on
+the carrier phase. The highest score in a window is its peak, from 0 to 20. A
+context locks only after three windows in a row whose peaks are at or above
+``DETECT``, so a value above 20 detects nothing. After a lock the context
+searches for the SFD for 144 symbols with the long preamble search enabled, or
+72 with only the short one, counted from that lock, however the one before it
+ended. If it finds none, it drops the lock and looks for a preamble again.
 
 A context that is disabled in ``CONFIG`` drops its samples and closes an open
 packet as truncated. Writes to ``DETECT`` and ``AGC_TARGET`` act from the next
@@ -470,9 +490,10 @@ Router table
 for a commit, which is made at the next block boundary. A shadow table that
 gives each partition exactly four bins on four different contexts is copied to
 the active table, every partition receives ``flush`` in the same cycle, and the
-new mapping applies from the next block. Any other shadow table is rejected:
-the active table is kept and ``STATUS`` bit 5 is set until the next commit. A
-commit is never partly applied. The top keeps naming the bins of partition
+new mapping applies from the next block. Any other shadow table is rejected,
+and the active table is kept. ``STATUS`` bit 5 is set or cleared each time a
+commit is made at a block boundary, set if that commit was rejected. A commit
+is never partly applied. The top keeps naming the bins of partition
 chunks by the old table for 32 core cycles after the flush, so the end chunks
 that the flush causes carry the bins of their packets.
 
@@ -502,19 +523,26 @@ its own clock. Nothing here resets the ``core_clk`` domain, which is reset by
    * - ``rst_n`` low
      - every domain is reset; the chip starts as after power-up once ``rst_n`` rises and each clock has run, and the ``adc`` side leaves reset after two ``adc_clk`` edges, as after an ``adc_clk`` return
    * - ``adc_clk`` stop
-     - declared after 16 core cycles with no ``adc_clk`` edge; the core takes the words already in the capture FIFO, requests the ``adc`` reset, clears its read side and pulses ``flush``; ``ADC_STOPS`` counts it; open packets end truncated
+     - once the stop is declared, the core takes the words already in the capture FIFO, requests the ``adc`` reset, clears its read side and pulses ``flush``; ``ADC_STOPS`` counts it; open packets end truncated; the word taken at the last rising edge before the stop never reaches the FIFO and is left out
    * - ``adc_clk`` return
-     - the ``adc`` side leaves reset after two ``adc_clk`` edges and sets its ready flag; the core starts reading at the first word written after that, and bins are valid again after the delay line refills
+     - the ``adc`` side leaves reset after two ``adc_clk`` edges and sets its ready flag; the words at those two rising edges are left out, and the core reads every word from the third edge on; bins are valid again after the delay line refills
    * - ``adc`` reset by ``CONTROL``
-     - as an ``adc_clk`` stop, except that ``ADC_STOPS`` does not count it; the core waits until the capture FIFO is empty before the reset
+     - as an ``adc_clk`` stop, except that ``ADC_STOPS`` does not count it; the core waits until the capture FIFO is empty before the reset; with ``adc_clk`` running, the core leaves out five or six consecutive words: those at the last two or three rising edges before the reset, which reach the FIFO after the core saw it empty, and those at the edges up to the second one after the reset request, which release the reset
    * - ``host_clk`` stop
-     - declared after 16 core cycles with no ``host_clk`` edge; the core first resets the host output logic, waits four core cycles for the read pointer to settle, stores the read position, and then resets the rest of the ``host`` side; ``HOST_STOPS`` counts it
+     - once the stop is declared, the core first resets the host output logic, waits four core cycles for the read pointer to settle, stores the read position, and then resets the rest of the ``host`` side; ``HOST_STOPS`` counts it
    * - ``host`` reset by ``CONTROL``
      - the host side stops after the final byte of the chunk in progress and holds its read pointer; once it has acknowledged, the core stores the read position and resets the ``host`` side
    * - ``host_clk`` return, or the end of a requested ``host`` reset
      - the host side leaves reset after two ``host_clk`` edges, waits until its copies of the FIFO write pointers are current (at least three more edges) and sets its ready flag; the first chunk sent is the one at the stored read position, so a chunk cut by the stop is sent again whole
    * - ``spi_cs_n`` high
      - frame logic cleared; an unfinished write is ignored
+
+A clock monitor in the core domain watches each of ``adc_clk`` and
+``host_clk``. It sees the rising edges through a two-flop synchronizer and
+counts ``core_clk`` cycles between them. A gap of at most 15 ``core_clk``
+periods between two rising edges is never declared a stop, one of 18 or more
+always is, and one in between may be either. A stop is declared at most 20
+``core_clk`` periods after the last rising edge.
 
 The clock monitors restart with ``rst_n``. After ``rst_n`` rises, ``adc_clk``
 and ``host_clk`` each count as running from their third rising edge, so
