@@ -598,3 +598,55 @@ under the kit's fanout limit, so the frozen table may name one new leaf buffer
 where no nearby leaf has room; the frozen table has one reason, which names
 each group; an uncorrected inverted spectrum maps bin b to (12 - b) mod 16 and
 reverses every phase step.
+
+Review of the partition mends
+-----------------------------
+
+The preamble detector's two sign pairs, the back end's restart at every lock
+and ``ADC_FORMAT`` as part of the RTL were reviewed in the same way, on the
+changed plan, specification and detector RTL, and the review found F-1 to F-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The specification said that three windows in a row at or above ``DETECT`` lock a context. The RTL also needs each window's turn count within 15 to 25 and each peak within one sample of the last. A pattern whose peaks move by 7 samples a window, or whose turn count is 32, peaks at 20 and never locks.
+     - medium
+     - The specification gives the whole rule once: the template and its bit order, the window framing, the sign of zero, the turn count and its bounds, the in-step condition, and a context with both searches disabled.
+     - ``tests/demod_front/detector_tb.sv``, written from the specification's rule: clean patterns at four carrier phases lock, moving peaks, a turn count out of range and ``DETECT`` 21 do not
+   * - F-2
+     - The plan said that both levels are proved equal to releases 1.0.1 and 1.1 at their ports. With Q at 0 the old detector peaks at 11 and never locks where the new one locks, and 0x1E reads back what was written.
+     - medium
+     - The plan says that those proofs were made on release 1.2's RTL and no longer apply, and that the gates rest on the sign-off command's proof of each netlist against its RTL. ``make register-equivalence`` runs at tag ``v1.2``.
+     - the sign-off command's ``equiv`` check at both levels (run 66)
+   * - F-3
+     - The detector grows by 162 registers and about 11,700 um2 a partition, over a point of utilization, and the plan showed no margin under 54%.
+     - medium
+     - None to the outline: the routed partition is measured against its limit.
+     - own check ``layout_targets`` and the sign-off command's goals on the routed partition (run 66)
+   * - F-4
+     - The specification did not say that a new lock clears the context's valid flag in ``STATE``, or what a lock does to an open packet.
+     - low
+     - The ``STATE`` row and the detector's paragraph say so, and that no packet is open at a lock.
+     - the partition sequences ``sfd_count``, ``sfd_count_flush`` and ``sfd_count_config`` (``tests/demod_back/run.sh``)
+   * - F-5
+     - ``ADC_FORMAT`` written while ``adc_clk`` is stopped, then ``CONTROL`` bit 0: one rule made the request a restart, another ignored it.
+     - low
+     - The specification says that the request is ignored and makes no restart, as the RTL does.
+     - the ``rst_mid`` run's ADC format step (``tests/bench/giresun_rx_tb.patch``), which writes ``ADC_FORMAT`` and requests the ``adc`` reset during an ``adc_clk`` stop and checks that the packets after the return keep the format taken at the stop, in the sign-off bench (run 66)
+   * - F-6
+     - The turn count still reads I and Q alone, so at a carrier phase of 0 or 90 degrees about 7% of a clean preamble's windows fail it, and the lock comes 3.5 windows in on average rather than 3.
+     - low
+     - None to the design: no packet is lost with a SYNC field of 56 or 128 symbols. The specification says that the lock can come a window or two later near those phases.
+     - the partition sequence ``carrier_phase`` (16 phases, all received) and the model test of 32 phases (``tests/test_model.py``)
+   * - F-7
+     - The plan no longer said how release 1.3's ADC format ECO is rebuilt.
+     - low
+     - The README names the commit at which the ECO's scripts and patches run (f171f41), and the ECO's run record keeps its steps.
+     - ``runs/release_1_4.rst``

@@ -142,7 +142,9 @@ A written value reads back at once, but the channelizer takes it only at its
 next restart. A restart is the core cycle in which the ``adc`` reset is
 requested, either by ``CONTROL`` bit 0 once the capture FIFO has drained, or
 when an ``adc_clk`` stop is declared. The return of ``adc_clk`` is no restart,
-so a value written while ``adc_clk`` is stopped waits for the following one.
+and a ``CONTROL`` request while ``adc_clk`` is stopped is ignored, as a request
+for a reset already in progress, so a value written while ``adc_clk`` is
+stopped waits for the following restart.
 Every word that the core reads before the restart is corrected with the old
 value, and every word after it with the new one. The words after a restart are
 those that the converter delivers once the ``adc`` side has left its reset, and
@@ -465,17 +467,37 @@ Each partition has the following registers, at ``0x40 + 16 p + r``.
      - 0
      - symbol events that found the event queue full, saturating
 
-The preamble detector of a context works on windows of 20 samples. At every
-sample it correlates the signs of the last 20 samples with the Barker template,
-for two pairs of signals: I and Q, and I + Q and I - Q. With c1 and c2 the
-matches of the two signals of a pair, the sample scores
+The preamble detector of a context works on windows of 20 samples, counted
+from the context's first sample after a reset, a flush or an enable. The signs
+of the samples before that one count as positive. At every sample it compares the signs of the last 20
+samples with the Barker waveform sampled at 20 MS/s, whose sample j (0 the
+oldest) is negative where bit j of 0xF818C is set. A sample of zero counts as
+positive. It does so for two pairs of signals, I and Q, and I + Q and I - Q.
+With c1 and c2 the matches of the two signals of a pair, the sample scores
 ``|c1 - 10| + |c2 - 10|`` for the better pair, so the score does not depend on
-the carrier phase. The highest score in a window is its peak, from 0 to 20. A
-context locks only after three windows in a row whose peaks are at or above
-``DETECT``, so a value above 20 detects nothing. After a lock the context
-searches for the SFD for 144 symbols with the long preamble search enabled, or
-72 with only the short one, counted from that lock, however the one before it
-ended. If it finds none, it drops the lock and looks for a preamble again.
+the carrier phase. The highest score in a window is its peak, from 0 to 20, and
+the first sample that reaches it gives the peak's position.
+
+Each sample also adds to the window's turn count, one where the sign of Q equals
+the sign of I at the sample before, and one where the sign of I differs from the
+sign of Q at the sample before. A channel 5 MHz off the bin's centre turns by
+about 90 degrees a sample and scores near 0 or 40. A window counts towards a
+lock when its peak is at or above ``DETECT`` and its turn count is 15 to 25.
+The context locks at the third counting window in a row, each with its peak
+within one sample of the window before, so a value of ``DETECT`` above 20
+detects nothing. A counting window whose peak has moved further starts a new
+run. The turn count reads I and Q alone, so near a carrier phase of 0 or 90
+degrees a few windows of a clean preamble fail it, and the lock comes a window
+or two later.
+
+After a lock the context searches for the SFD for 144 symbols with the long
+preamble search enabled, or 72 without it, counted from that lock, however the
+one before it ended. If it finds none, it drops the lock and looks for a
+preamble again. With both searches disabled a context still locks on preambles
+and drops each lock after 72 symbols. A new lock clears the context's state
+RAM valid flag, as a flush does, and would close a packet left open as
+truncated. No packet is open at a lock, since the front end drops a lock by
+itself only while the SFD is searched for.
 
 A context that is disabled in ``CONFIG`` drops its samples and closes an open
 packet as truncated. Writes to ``DETECT`` and ``AGC_TARGET`` act from the next

@@ -421,9 +421,9 @@ Clock gates
   gate would then keep the bank from its reset. A gated bank then takes its
   next value at the edge where the reset ends, unless the clear still holds
   there, which the timed release of the region reset (recovery and removal)
-  ensures. Each level is therefore proved equal to release 1.0.1 at its ports
-  from a reset, with the gates read as load enables and the clear taken as
-  holding at that edge. An enable stuck low changes what the bank holds,
+  ensures. Each level of release 1.2 was therefore proved equal to release
+  1.0.1 at its ports from a reset, with the gates read as load enables and the
+  clear taken as holding at that edge. An enable stuck low changes what the bank holds,
   which the testbench can see.
 
   The reset term has no function in silicon, since every gated register
@@ -467,9 +467,12 @@ Clock gates
     matches no signal of either release. These keep their comparisons.
 
   A delay register resets clear, since every copy then equals its source's
-  reset value. Each level is proved at its ports from a reset against release
-  1.1, and against release 1.0.1 through release 1.1, with the checker
-  proving both steps. A copy of a RAM's read word stays ungated: a
+  reset value. Each level of release 1.2 was proved at its ports from a reset
+  against release 1.1, and against release 1.0.1 through release 1.1, with the
+  checker proving both steps. The RTL has changed function since (the ADC word
+  format and the partition's detector and lock), so these proofs no longer
+  apply to it, and the gates stand on the sign-off command's own proof of
+  each netlist against its RTL. A copy of a RAM's read word stays ungated: a
   four-state simulation reads an unwritten word as unknown, and a comparison
   with an unknown value would keep the copy unknown for good.
 

@@ -31,6 +31,20 @@ for name in $cases; do
   grep -v "^- \|^\[" "$build/$name.log" | head -n 24
 done
 
-total=$(echo $cases | wc -w)
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-EOFNEWLINE \
+  --top-module detector_tb -Mdir "$build/detector_obj" -o detector_tb \
+  -f tests/kit_models.f \
+  rtl/clock_gate.sv rtl/demod_front_bank.sv rtl/demod_front_detector.sv \
+  tests/demod_front/detector_tb.sv > "$build/detector_build.log" 2>&1 || { tail -30 "$build/detector_build.log"; exit 1; }
+
+if ! "$build/detector_obj/detector_tb" > "$build/detector.log" 2>&1; then
+  failed=$((failed + 1))
+elif ! grep -qx "BENCH PASS" "$build/detector.log"; then
+  failed=$((failed + 1))
+fi
+echo "detector:"
+grep -v "^- \|^\[" "$build/detector.log" | head -n 24
+
+total=$(($(echo $cases | wc -w) + 1))
 echo "$((total - failed)) passed, $failed failed"
 test "$failed" -eq 0
