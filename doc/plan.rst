@@ -218,13 +218,16 @@ plus halos). The top's own 18,000 cells and four SRAMs (about 745,000 um2) at
 
 The measured areas moved these figures. The top's own logic synthesizes to
 about 26,300 cells with ``TAPS`` at 3, after the channelizer's clock gates and
-shared rotators (it was 29,800 before them), and a partition to about 13,600.
+shared rotators (it was 29,800 before them), and a partition to about 14,100.
 The columns are therefore sized from the measured unit areas rather than at
 130 um. At RTL freeze the floorplans give a partition of 1,569.6 x 669.1 um
 (core 1,560.0 x 661.5 um), and a chip core of 1,916.6 x 3,160.1 um in a die of
 2,597 x 3,841 um, with the west column 276 um wide, the east column 51 um and
 the 340 um ring clearance on every side (run 28). The placements are recorded
-in the runs table.
+in the runs table. The partition's detector later grew by 86 registers for its
+second sign pair, and its core now fills the same die but for one site at the
+west and east edges (1,568.6 x 669.1 um), which leaves it at 53.5% routed
+(run 69).
 
 Utilization is cell and macro area over core area. For the top it is the top's
 own cells and SRAMs over the core area outside the partition outlines. The

@@ -33,34 +33,43 @@ module demod_front_detector (
   localparam logic [2:0] PEAK_PHASE = 3'd5;             // and eighths of a sample
 
   // SIGN HISTORY
-  // The signs of I + Q and I - Q are kept beside those of I and Q. A carrier
+  // The signs of I + Q and I - Q are scored beside those of I and Q. A carrier
   // near a multiple of 90 degrees leaves one of I and Q with noise alone, and
   // one near an odd multiple of 45 degrees does the same to I + Q or I - Q,
-  // but never to both pairs at once.
+  // but never to both pairs at once. Where I and Q have the same sign, I + Q
+  // has it too, and where they differ, I - Q has the sign of I, so each sample
+  // keeps only one more sign: that of I - Q or of I + Q, whichever the signs of
+  // I and Q leave open.
 
-  logic [3:0][75:0] histories;
-  logic [75:0]      history;
+  logic [3:0][56:0] histories;
+  logic [56:0]      history;
   logic [12:0]      sum;
   logic [12:0]      difference;
+  logic             open_sign;
   logic [19:0]      window_i;
   logic [19:0]      window_q;
+  logic [19:0]      window_open;
+  logic [19:0]      window_differ;
   logic [19:0]      window_sum;
   logic [19:0]      window_difference;
 
   assign sum = {take_i[11], take_i} + {take_q[11], take_q};
   assign difference = {take_i[11], take_i} - {take_q[11], take_q};
-  assign history = fresh[take_context] ? 76'd0 : histories[take_context];
-  assign window_i = {take_i[11], history[75:57]};
-  assign window_q = {take_q[11], history[56:38]};
-  assign window_sum = {sum[12], history[37:19]};
-  assign window_difference = {difference[12], history[18:0]};
+  assign open_sign = (take_i[11] != take_q[11]) ? sum[12] : difference[12];
+  assign history = fresh[take_context] ? 57'd0 : histories[take_context];
+  assign window_i = {take_i[11], history[56:38]};
+  assign window_q = {take_q[11], history[37:19]};
+  assign window_open = {open_sign, history[18:0]};
+  assign window_differ = window_i ^ window_q;
+  assign window_sum = (window_i & ~window_differ) | (window_open & window_differ);
+  assign window_difference = (window_i & window_differ) | (window_open & ~window_differ);
 
-  demod_front_bank #(.WIDTH(76)) u_histories (
+  demod_front_bank #(.WIDTH(57)) u_histories (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      ({3'd0, take} << take_context),
-    .write_data ({4{{window_i[19:1], window_q[19:1], window_sum[19:1], window_difference[19:1]}}}),
+    .write_data ({4{{window_i[19:1], window_q[19:1], window_open[19:1]}}}),
     .entries    (histories)
   );
 
