@@ -624,12 +624,12 @@ changed plan, specification and detector RTL, and the review found F-1 to F-7.
      - The plan said that both levels are proved equal to releases 1.0.1 and 1.1 at their ports. With Q at 0 the old detector peaks at 11 and never locks where the new one locks, and 0x1E reads back what was written.
      - medium
      - The plan says that those proofs were made on release 1.2's RTL and no longer apply, and that the gates rest on the sign-off command's proof of each netlist against its RTL. ``make register-equivalence`` runs at tag ``v1.2``.
-     - the sign-off command's ``equiv`` check at both levels (run 66)
+     - the sign-off command's ``equiv`` check at both levels (run 70)
    * - F-3
      - The detector grows by 162 registers and about 11,700 um2 a partition, over a point of utilization, and the plan showed no margin under 54%.
      - medium
-     - None to the outline: the routed partition is measured against its limit.
-     - own check ``layout_targets`` and the sign-off command's goals on the routed partition (run 66)
+     - The detector stores one more sign a sample, not two, since the signs of I and Q settle one of I + Q and I - Q, which scores exactly as before with 76 fewer registers; and the partition's core fills its frozen die but for one site at the west and east edges. Routed, the partition read 54.93% with four signs a sample (run 66), 54.49% with three (run 68) and 53.52% with the larger core (run 69).
+     - own check ``layout_targets`` and the sign-off command's ``goals`` (die area) on the routed partition (run 70)
    * - F-4
      - The specification did not say that a new lock clears the context's valid flag in ``STATE``, or what a lock does to an open packet.
      - low
@@ -639,7 +639,7 @@ changed plan, specification and detector RTL, and the review found F-1 to F-7.
      - ``ADC_FORMAT`` written while ``adc_clk`` is stopped, then ``CONTROL`` bit 0: one rule made the request a restart, another ignored it.
      - low
      - The specification says that the request is ignored and makes no restart, as the RTL does.
-     - the ``rst_mid`` run's ADC format step (``tests/bench/giresun_rx_tb.patch``), which writes ``ADC_FORMAT`` and requests the ``adc`` reset during an ``adc_clk`` stop and checks that the packets after the return keep the format taken at the stop, in the sign-off bench (run 66)
+     - the ``rst_mid`` run's ADC format step (``tests/bench/giresun_rx_tb.patch``), which writes ``ADC_FORMAT`` and requests the ``adc`` reset during an ``adc_clk`` stop and checks that the packets after the return keep the format taken at the stop, in the sign-off bench (run 70); a hand-made fault that lets such a request restart the channelizer fails the ``rst_mid`` run
    * - F-6
      - The turn count still reads I and Q alone, so at a carrier phase of 0 or 90 degrees about 7% of a clean preamble's windows fail it, and the lock comes 3.5 windows in on average rather than 3.
      - low

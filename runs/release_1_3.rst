@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is to be tag v1.3, once its release bars have passed on the changed chip. It adds ``ADC_FORMAT`` (0x1E), which takes the ADC's words in offset
+Release 1.3 is tag v1.3, at commit f171f41. It adds ``ADC_FORMAT`` (0x1E), which takes the ADC's words in offset
 binary or with I and Q swapped, as a functional ECO on release 1.2's routed chip
 (:doc:`eco_adc_format`). The partition, its layout, views and whole run are release 1.2's, and
 every cell that release 1.2 placed at the top keeps its place. Release 1.2's RTL (frozen at commit
@@ -9,8 +9,10 @@ every cell that release 1.2 placed at the top keeps its place. Release 1.2's RTL
 1.2's routed chip as the ECO's start. Its build is run 61, made from a clean clone of commit
 250c71d with ``build/`` empty, and run 62 ran the sign-off command's release bars on that build.
 The own checks and the hand-off ran on that build at commit a07a4a3, which changes only how the
-patched copy is made (see below).
-Every figure below comes from runs 61 and 62 unless it names another run.
+patched copy is made (see below). The changed chip's release bars had not ended when that build
+stopped, so run 67 built both levels again from a clean clone of commit f171f41 (``make
+demod-final demod-views giresun_rx-fill``) and ran the release bars at both levels on it.
+Every figure below comes from runs 61, 62 and 67 unless it names another run.
 
 Runs
 ----
@@ -39,7 +41,11 @@ same DEF as run 60's, so the counts and timing of :doc:`eco_adc_format` hold for
    * - ``demod``, ``--release`` (run 62)
      - SIGNOFF PASS, 30 checks passed
    * - ``giresun_rx_adc_format``, ``--release`` (run 62)
-     - was still running when this record was written (every check it had reached passed), so release 1.3 is not yet tagged
+     - had not ended when run 61's build stopped (every check it had reached passed)
+   * - ``demod``, ``--release`` (run 67, clean clone of commit f171f41)
+     - SIGNOFF PASS, 30 checks passed, ``record`` 16 of 16 (``runs/verdicts/demod_release_run67.txt``)
+   * - ``giresun_rx_adc_format``, ``--release`` (run 67)
+     - SIGNOFF PASS, 32 checks passed, ``frozen``, ``levels`` and ``record`` (17 of 17) among them (``runs/verdicts/giresun_rx_adc_format_release_run67.txt``)
 
 Targets of the ECO
 ------------------
@@ -54,7 +60,7 @@ Targets of the ECO
    * - Sign-off of the changed chip
      - ``giresun_rx``: SIGNOFF PASS
      - SIGNOFF PASS, whole and ``--release``
-     - SIGNOFF PASS, 32 checks (run 61); release bars: was still running when this record was written (every check it had reached passed), so release 1.3 is not yet tagged
+     - SIGNOFF PASS, 32 checks (run 61); release bars SIGNOFF PASS, 32 checks (run 67)
    * - Start cells moved
      - 
      - 0

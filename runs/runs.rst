@@ -874,7 +874,7 @@ and runs 56 and 57 are release 1.2's build and release bars.
      - :doc:`release_1_3`
    * - 62
      - both
-     - release bars on run 61's build: ``demod`` SIGNOFF PASS (30 checks); ``giresun_rx_adc_format`` was still running when this record was written (every check it had reached passed), so release 1.3 is not yet tagged
+     - release bars on run 61's build: ``demod`` SIGNOFF PASS (30 checks); ``giresun_rx_adc_format`` had not ended when the build stopped (every check it had reached passed), and run 67 ran it again
      - as run 61
      - 0
      - as run 61
