@@ -161,6 +161,7 @@ handoff: giresun_rx-fill demod-views handoff-spef handoff-netlist handoff-sdc
 # The chip's run waits for the partition's verdict, which its levels check reads. Each part runs
 # even when an earlier one failed, and any failure fails the target.
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = $(REPO)/build/signoff_logs
 
 .PHONY: signoff signoff-build
@@ -171,13 +172,13 @@ signoff:
 	status=0; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) demod-final demod-views || status=1; \
-	( signoff run signoff/demod.toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/demod \
+	( signoff run signoff/demod.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(REPO)/build/signoff/demod \
 	    > $(SIGNOFF_LOGS)/demod.log 2>&1 ) & demod_run=$$!; \
 	$(MAKE) giresun_rx-fill || status=1; \
 	( $(MAKE) own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 ) & own_checks=$$!; \
 	wait $$demod_run || status=1; \
 	cat $(SIGNOFF_LOGS)/demod.log; \
-	signoff run signoff/$(CHIP_CONFIG).toml -j $(SIGNOFF_THREADS) --out $(REPO)/build/signoff/$(CHIP_CONFIG) || status=1; \
+	signoff run signoff/$(CHIP_CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(REPO)/build/signoff/$(CHIP_CONFIG) || status=1; \
 	wait $$own_checks || status=1; \
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
 	exit $$status

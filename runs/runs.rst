@@ -27,7 +27,9 @@ command's figures where it ran, whole (runs 44 and 46) or in part, and the ECO's
 Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars. Runs 51 to 55
 trace the tie-shared placement, meet ``shift`` removal on the reset side, prove the comparison
 enables given their causes and build release 1.2's design, each with the figures that it names,
-and runs 56 and 57 are release 1.2's build and release bars.
+and runs 56 and 57 are release 1.2's build and release bars. Runs 63 to 65 give the chip ECO's own figures where they say so, runs 68
+and 69 the placed partition's slack and its routed utilization, and the other runs from 58 on
+the figures of the sign-off command's whole runs or release bars.
 
 .. list-table::
    :header-rows: 1
@@ -884,3 +886,87 @@ and runs 56 and 57 are release 1.2's build and release bars.
      - as run 61
      - as run 61
      - :doc:`release_1_3`
+   * - 63
+     - both
+     - both levels from the RTL that holds ``ADC_FORMAT`` (commit 6352c39), through the chip's timing ECO; the sign-off command's slack check on the chip: ``spi_miso`` in ``shift`` keeps +0.017 ns, and the ECO reads -0.060 ns there at revision 0.1.4, because the ``host_clk`` mux was placed 1.6 mm from its pad
+     - +0.017 chip (shift)
+     - 0
+     - +0.097 (ECO's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`clock_mux_regions`
+   * - 64
+     - both
+     - release 1.2 (tag ``v1.2``) rebuilt with the same tools in a clone of its own, through the chip's timing ECO: release 1.2's figures again
+     - +0.281 chip (shift, ECO's)
+     - 0
+     - +0.099 (ECO's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`clock_mux_regions`
+   * - 65
+     - both
+     - run 63 with each unfenced clock mux held beside its pad: ``shift`` back to +0.289 ns, and +0.237 ns at revision 0.1.4 (ECO's figures)
+     - +0.289 chip (shift, ECO's)
+     - 0
+     - +0.094 (ECO's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`clock_mux_regions`
+   * - 66
+     - demod
+     - first layout with the partition's mends (four signs a sample in the detector), whole run with ``--record``: SIGNOFF FAIL, with bench open on the locked margins case and coverage, mutants and the netlist margins runs failing on it; routed utilization 54.93%, over the 54% target
+     - +0.327
+     - 0
+     - +0.052
+     - n/a
+     - 0
+     - 374,271
+     - 14,118 synthesized
+     - 54.93%
+     - :doc:`release_1_4`
+   * - 67
+     - both
+     - release 1.3's release bars on a clean clone of commit f171f41: ``demod`` and ``giresun_rx_adc_format`` SIGNOFF PASS (30 and 32 checks)
+     - as run 61
+     - 0
+     - as run 61
+     - n/a
+     - 0
+     - as run 61
+     - as run 61
+     - as run 61
+     - :doc:`release_1_3`
+   * - 68
+     - demod
+     - the detector stores three signs a sample, scoring exactly as with four (flow through routing, placement figures)
+     - +0.930 (placed)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 369,733 routed
+     - n/a
+     - 54.49% routed
+     - :doc:`release_1_4`
+   * - 69
+     - demod
+     - run 68 with the core filling the frozen die but for one site at the west and east edges (flow through routing, placement figures)
+     - +1.066 (placed)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 369,143 routed
+     - n/a
+     - 53.52% routed
+     - :doc:`release_1_4`
