@@ -1,18 +1,18 @@
 name,figure,value
 demod,bench_band_msps,320
 demod,bench_samples_lost,0
-demod,cell_area_um2,361813
-demod,core_area_um2,1.03194e+06
+demod,cell_area_um2,369143
+demod,core_area_um2,1.04951e+06
 demod,die_area_um2,1.05016e+06
 demod,excepted_endpoints,0
 demod,exceptions,4
-demod,hold_slack_ns,0.055032
+demod,hold_slack_ns,0.057804
 demod,period_ns,7.5
-demod,power_mw,13.2776
-demod,setup_slack_ns,0.275999
-demod,synth_cells,13557
-demod,timed_endpoints,21936
-demod,wire_length_um,778365
+demod,power_mw,13.7996
+demod,setup_slack_ns,0.361506
+demod,synth_cells,14076
+demod,timed_endpoints,22458
+demod,wire_length_um,813279
 giresun_rx,bench_band_msps,320
 giresun_rx,bench_samples_lost,0
 giresun_rx,cell_area_um2,583348
