@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 FIGURE = re.compile(r"^(setup|hold)_slack_([a-z]+)_(slow|typ|fast)_\w+_ns$")
+TIMING_CHECKS = ("parasitics", "corners", "slack", "clocks", "sdc", "constrained", "exceptions")
 
 
 def digest(path):
@@ -28,6 +29,7 @@ def main():
     args = parser.parse_args()
 
     rows = {}
+    opened = {}
     for argument in args.reports:
         given, _, path = argument.rpartition("=")
         path = Path(path)
@@ -35,8 +37,16 @@ def main():
             sys.exit(f"{path} is missing: run make signoff first")
         report = json.loads(path.read_text())
         level = given or report["name"]
-        if report.get("verdict") != "PASS":
-            sys.exit(f"{path}: the verdict is {report.get('verdict')}, not PASS")
+        # An open verdict still gives sign-off's slack, as long as every timing check passed; the
+        # open checks are named in the table's header.
+        verdict = report.get("verdict")
+        timing = {name: report["checks"].get(name, {}).get("status") for name in TIMING_CHECKS}
+        if verdict not in ("PASS", "OPEN"):
+            sys.exit(f"{path}: the verdict is {verdict}, not PASS or OPEN")
+        if verdict == "OPEN" and any(status != "pass" for status in timing.values()):
+            sys.exit(f"{path}: the verdict is OPEN and a timing check did not pass: {timing}")
+        if verdict == "OPEN":
+            opened[level] = sorted(name for name, check in report["checks"].items() if check.get("status") == "open")
 
         # A report of another build, or of other constraints, gives no figures for this one.
         changed = [name for name, expected in report["inputs"].items()
@@ -56,8 +66,10 @@ def main():
     if incomplete:
         sys.exit(f"setup or hold slack missing for {' '.join(incomplete[0])}")
 
-    lines = ["# Worst slack of each level, mode and corner in ns, from the sign-off command's reports",
-             "level\tmode\tcorner\tsetup_ns\thold_ns"]
+    lines = ["# Worst slack of each level, mode and corner in ns, from the sign-off command's reports"]
+    for level, names in sorted(opened.items()):
+        lines.append(f"# {level}: SIGNOFF OPEN, with {', '.join(names)} open")
+    lines.append("level\tmode\tcorner\tsetup_ns\thold_ns")
     for (level, mode, corner), slack in sorted(rows.items()):
         lines.append(f"{level}\t{mode}\t{corner}\t{slack['setup']:.6f}\t{slack['hold']:.6f}")
     args.out.parent.mkdir(parents=True, exist_ok=True)
