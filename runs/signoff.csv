@@ -15,19 +15,19 @@ demod,timed_endpoints,22458
 demod,wire_length_um,813279
 giresun_rx,bench_band_msps,320
 giresun_rx,bench_samples_lost,0
-giresun_rx,cell_area_um2,583348
+giresun_rx,cell_area_um2,587953
 giresun_rx,core_area_um2,6.05674e+06
 giresun_rx,die_area_um2,9.97508e+06
 giresun_rx,excepted_endpoints,428
 giresun_rx,exceptions,9
-giresun_rx,hold_slack_ns,0.091619
+giresun_rx,hold_slack_ns,0.081138
 giresun_rx,max_delays_ns,27.5
 giresun_rx,period_ns,7.5
-giresun_rx,power_mw,90.4606
-giresun_rx,setup_slack_ns,0.223991
-giresun_rx,synth_cells,25768
-giresun_rx,timed_endpoints,28828
-giresun_rx,wire_length_um,2.89586e+06
+giresun_rx,power_mw,92.7399
+giresun_rx,setup_slack_ns,0.314174
+giresun_rx,synth_cells,26037
+giresun_rx,timed_endpoints,28852
+giresun_rx,wire_length_um,2.77967e+06
 giresun_rx_adc_format,bench_band_msps,320
 giresun_rx_adc_format,bench_samples_lost,0
 giresun_rx_adc_format,cell_area_um2,577360
