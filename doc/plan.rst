@@ -227,7 +227,8 @@ the 340 um ring clearance on every side (run 28). The placements are recorded
 in the runs table. The partition's detector later grew by 86 registers for its
 second sign pair, and its core now fills the same die but for one site at the
 west and east edges (1,568.6 x 669.1 um), which leaves it at 53.5% routed
-(run 69).
+(run 69). Its edge rows then reach 0.63 um past the die above and below, which
+stands as an open item of the hand-off.
 
 Utilization is cell and macro area over core area. For the top it is the top's
 own cells and SRAMs over the core area outside the partition outlines. The
