@@ -970,3 +970,51 @@ the figures of the sign-off command's whole runs or release bars.
      - n/a
      - 53.52% routed
      - :doc:`release_1_4`
+   * - 70
+     - both
+     - run 69's partition with the chip, built in the working tree from commit bdb4c6a: the partition's whole run with ``--record`` (SIGNOFF OPEN on the locked margins case, 25 checks passed) and the own checks; the chip's whole run was left for run 71
+     - +0.362 partition
+     - 0
+     - +0.058 partition
+     - n/a
+     - 0
+     - 369,143 partition, 587,953 chip
+     - 14,076 partition / 93,644 placed
+     - 53.52% partition, 52.42% top
+     - :doc:`release_1_4`
+   * - 71
+     - both
+     - release 1.4's build: ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` from a clean clone; layouts equal run 70's; both whole runs SIGNOFF OPEN on the locked margins case, every other check passed
+     - +0.362 partition, +0.314 chip
+     - 0
+     - +0.058 partition, +0.081 chip
+     - n/a
+     - 0
+     - 369,143 partition, 587,953 chip
+     - 14,076 partition, 26,037 top / 93,644 placed
+     - 53.52% partition, 52.42% top
+     - :doc:`release_1_4`
+   * - 72
+     - both
+     - release bars on run 71's build: both levels SIGNOFF FAIL on the open items alone (26 checks passed at each, ``record`` among them; the margins runs, coverage, mutants and the chip's ``levels`` fail, as the release bars take no open item)
+     - as run 71
+     - 0
+     - as run 71
+     - n/a
+     - 0
+     - as run 71
+     - as run 71
+     - as run 71
+     - :doc:`release_1_4`
+   * - 73
+     - both
+     - a measurement on a copy of the final RTL whose bench leaves the margins run out: coverage passes at both levels, mutants catch 23 of 30 at the chip and 23 of 30 in the partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_4`
