@@ -179,11 +179,12 @@ Open items
   ECO, which repairs setup at the kit's revision 0.1.4 to 0.15 ns, found one endpoint (the enable
   of record FIFO 1's level gate, 51 stages from its chunk word) at 0.088 ns; sizing took it to
   0.141 ns and 814 buffers then to 0.162 ns. The flat check at revision 0.1.4 reads +0.107 ns
-  there against our own +0.100 ns, so the buffers cannot simply be left out. No attempt has been
-  made on it yet.
+  there against our own +0.100 ns. Run 75 repeated the build with the ECO's setup repair made
+  without buffers: the ECO then leaves 0.141 ns at revision 0.1.4, the flat check reads +0.130 ns
+  there, and the top routes at 52.07%, still over 52%.
 - The hand-off's partition outline (``handoff_outline``). With the core filling the die's height,
   the edge rows' rails and wells reach 0.63 um past the die above and below, which the hand-off's
   read test reports. The chip's drc and lvs pass, since the partitions stand 30 um apart and the
   top keeps a halo. The rows can only start a whole row (3.78 um) from the die's edge, and a core
-  of 1,568.64 x 661.5 um would read about 54.1% against 54%.
+  of 1,568.64 x 661.5 um routes at 54.15% against 54% (run 74).
 - The placed cell count and the east column's share, as before.

@@ -1018,3 +1018,27 @@ the figures of the sign-off command's whole runs or release bars.
      - n/a
      - n/a
      - :doc:`release_1_4`
+   * - 74
+     - demod
+     - release 1.4's partition with a core of 1,568.64 x 661.5 um, one row clear of the die's edge above and below (flow through routing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.15% routed
+     - :doc:`release_1_4`
+   * - 75
+     - both
+     - release 1.4's build with the chip ECO's setup repair made without buffers (flow through the ECO, own checks ``kit_revision`` and ``layout_targets``): revision 0.1.4 flat setup +0.130 ns
+     - +0.461 chip (ECO's)
+     - 0
+     - +0.082 chip (ECO's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52.07% top
+     - :doc:`release_1_4`
