@@ -32,6 +32,7 @@ class Packet:
     short_preamble: bool
     offset_hz: float = 0.0
     clock_ppm: float = 0.0         # transmitter's symbol clock against the nominal chip rate
+    phase: float = None            # carrier phase at word 0 in radians, drawn where None
 
     @property
     def bin(self):
@@ -86,7 +87,8 @@ def raised_cosine(x):
 def place(packets, seed):
     """Draw each packet's fractional start (within one chip) and carrier phase.
 
-    The draws depend only on `seed` and the order of `packets`.
+    The draws depend only on `seed` and the order of `packets`. A packet that
+    gives its own phase takes it in place of the draw, which is still made.
     """
     generator = np.random.default_rng([seed, 1])
     placements = []
@@ -95,6 +97,8 @@ def place(packets, seed):
             raise ValueError(f"carrier offset {packet.offset_hz} Hz is out of range")
         edge = packet.start_us * 1e-6 + generator.uniform(0, 1) / packet.chip_rate
         phase = generator.uniform(0, 2 * np.pi)
+        if packet.phase is not None:
+            phase = packet.phase
         trailing = edge + packet.chip_count / packet.chip_rate
         first = int(np.ceil(edge * SAMPLE_RATE))
         last = int(np.ceil(trailing * SAMPLE_RATE)) - 1

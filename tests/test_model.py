@@ -601,6 +601,72 @@ def test_case_decodes(builder):
     assert damaged > 0 or not case.decoded
 
 
+# A tone at the centre of each channel, given its phase at word 0 of a case, reaches its bin at
+# the phase that the carrier phase case counts with.
+def test_detector_rotation_follows_the_channelizer():
+    index = np.arange(80 * 50)
+    for bin_number in range(13):
+        channel = bin_number + 1
+        phase = 0.3 + 0.4 * bin_number
+        tone = 40 * np.exp(1j * (2 * np.pi * band.channel_frequency(channel) * index / band.SAMPLE_RATE + phase))
+        words = np.concatenate([np.zeros(cases.BENCH_LEAD_WORDS, dtype=np.uint16), band.quantize(tone)])
+        bins_i, bins_q = channelizer.channelize(words, receiver.TAPS)
+        samples = bins_i[100:, bin_number] + 1j * bins_q[100:, bin_number]
+        error = np.angle(np.mean(samples) * np.exp(-1j * (phase + cases.detector_rotation(bin_number))))
+        assert abs(np.degrees(error)) < 1.0, bin_number
+
+
+def carrier_phases(case):
+    """Carrier phase at the detector of each packet, in degrees, with its partition."""
+    rows = []
+    for placement in band.place(case.packets, case.seed):
+        degrees = np.degrees(placement.phase + cases.detector_rotation(placement.packet.bin)) % 360
+        rows.append((round(degrees, 6) % 360, placement.packet.bin // 4))
+    return rows
+
+
+def test_carrier_phase_case_covers_the_circle():
+    case = cases.carrier_phase_case()
+    assert all(packet.offset_hz == 0 for packet in case.packets)
+    assert case.duration_words < 80 * 700
+    rows = carrier_phases(case)
+    phases = sorted({degrees for degrees, _ in rows})
+    steps = np.diff(phases + [phases[0] + 360])
+    assert max(steps) <= 22.5 + 1e-6
+    assert set(45.0 * k for k in range(8)) <= set(phases)
+    for partition in range(4):
+        own = [degrees for degrees, number in rows if number == partition]
+        assert any(degrees % 90 == 0 for degrees in own), partition
+        assert any(degrees % 90 == 45 for degrees in own), partition
+
+
+# With one sign pair alone, the model's detector misses a packet of the case in every partition,
+# and with both it misses none.
+@pytest.mark.parametrize("pair", ["both", "rails", "diagonals"])
+def test_carrier_phase_case_needs_both_pairs(pair, monkeypatch):
+    if pair == "rails":
+        monkeypatch.setattr(ref, "window_metric", lambda one, other, total, difference: ref.pair_score(one, other))
+    if pair == "diagonals":
+        monkeypatch.setattr(ref, "window_metric", lambda one, other, total, difference: ref.pair_score(total, difference))
+    case = cases.carrier_phase_case()
+    words = cases.compose(case)
+    received = {}
+    for reception in receiver.receive(words, cases.BENCH_LEAD_WORDS):
+        received.setdefault(reception.bin, []).append(reception.chunks)
+    missed = set()
+    for index, placement in enumerate(band.place(case.packets, case.seed)):
+        if cases.expected_chunks(case, index) not in received.get(placement.packet.bin, []):
+            missed.add(placement.packet.bin // 4)
+    assert missed == (set() if pair == "both" else {0, 1, 2, 3})
+
+
+def test_cases_writes_only_named_cases():
+    with pytest.raises(SystemExit):
+        cases.main(["--case", "no_such_case"])
+    with pytest.raises(SystemExit):
+        cases.main(["--check", "--case", "carrier_phase"])
+
+
 # The locked margins case holds payload words that the receiver decoded before the preamble
 # detector's metric took the better of two sign pairs (signoff/pending, cases_margins).
 KNOWN_CASE_DIFFERENCES = ["margins/packets.txt"]
