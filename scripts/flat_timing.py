@@ -88,9 +88,14 @@ def path_summary(file):
         checks = json.loads(text[text.find("{"):]).get("checks") or []
     except ValueError as error:
         raise CheckError(f"{file} is not a path report: {error}")
-    if len(checks) != 1:
-        raise CheckError(f"{file} holds {len(checks)} paths, not one")
-    path = checks[0]
+    # A pin that two path groups reach, such as an SRAM pin behind a crossing's max delay, gets
+    # one path for each, and the worst is the check's.
+    if not checks:
+        raise CheckError(f"{file} holds no path")
+    try:
+        path = min(checks, key=lambda check: float(check["slack"]))
+    except (KeyError, TypeError, ValueError):
+        raise CheckError(f"{file} holds a path without a slack")
     points = path.get("source_path") or []
     if not points:
         raise CheckError(f"{file} has no data path")
