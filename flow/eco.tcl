@@ -52,7 +52,11 @@ if {$::env(ECO_CLOCK_TCL) ne ""} {
 # Slew, capacitance and fanout come first, since a routed net can break them where the placement
 # estimate did not (run 44: scan_en at six clock gates' test pins, 3.31 ns against 2.507 ns).
 repair_design
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Setup is repaired by sizing alone. On runs 70 and 71 buffering added 814 cells for one clock
+# gate's enable at the later cell revision (0.141 to 0.162 ns by the repair's own count), which
+# left the top over its utilization, while the flat check at that revision read better without
+# them (run 75: +0.130 ns against +0.107 ns).
+repair_timing -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set standing {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -31,3 +31,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
 # CLOCK TREE
 # Repair after the tree times the shift mode beside the functional one.
 export LEVEL_SHIFT_SDC = $(REPO_DIR)/constraints/demod_shift.sdc
+# Four buffers up took the hold buffers from 276 to 179, 71 of them at SRAM pins before and 17
+# after (run 77).
+export SRAM_CLOCK_LEVELS = 4
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/demod/port_buffers.tcl
