@@ -52,8 +52,8 @@ First review
    * - DR-7
      - The die was too small for the pad ring, so the core overlapped the pads.
      - high
-     - The die is the core plus about 340 um on each side.
-     - floorplan target check (``make targets``, on the placed chip: the core at least 340 um from every die edge and no pad in the core or its ring); own check ``layout_targets`` on the routed chip (clearance 340.2 to 340.4 um, 80 pads in their I/O rows, run 28); sign-off ``placement``, ``drc`` and ``lvs`` of the chip (run 28)
+     - The die is the core plus 338 um on each side (the I/O rows' 320 um and the core ring's 18 um; 340 um up to release 1.4).
+     - floorplan target check (``make targets``, on the placed chip: the core at least 338 um from every die edge and no pad in the core or its ring); own check ``layout_targets`` on the routed chip (clearance 340.2 to 340.4 um, 80 pads in their I/O rows, run 28); sign-off ``placement``, ``drc`` and ``lvs`` of the chip (run 28)
    * - DR-8
      - The top's grid never reached the FIFO SRAMs, whose supply pins are Metal4 under an obstruction.
      - high

@@ -191,8 +191,10 @@ The pinout fixes the data flow from west to east. The core has five regions.
   20 um halo.
 
 Each I/O row starts 140 um inside the die edge (70 um bond pad and 70 um
-seal-ring offset), the pads are 180 um deep, and the core ring needs about
-20 um, so the die is the core plus about 340 um on each side.
+seal-ring offset) and the pads are 180 um deep. The core ring stands 2.5 um
+from the core, as two 6 um rings 2 um apart, and leaves 1.5 um to the pads, so
+it takes 18 um and the die is the core plus 338 um on each side (340 um up to
+release 1.4, with the ring 4.5 um from the core).
 
 Partitions route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps
 (which also cross the SRAMs' Metal4 supply pins) and TopMetal1 straps over the
@@ -224,11 +226,14 @@ The columns are therefore sized from the measured unit areas rather than at
 (core 1,560.0 x 661.5 um), and a chip core of 1,916.6 x 3,160.1 um in a die of
 2,597 x 3,841 um, with the west column 276 um wide, the east column 51 um and
 the 340 um ring clearance on every side (run 28). The placements are recorded
-in the runs table. The partition's detector later grew by 86 registers for its
-second sign pair, and its core now fills the same die but for one site at the
-west and east edges (1,568.6 x 669.1 um), which leaves it at 53.5% routed
-(run 69). Its edge rows then reach 0.63 um past the die above and below, which
-stands as an open item of the hand-off.
+in the runs table. The partition's detector later grew by 86 registers
+for its second sign pair. Its core now stands one site in from the west and
+east edges and one row in from the north and south ones (1,568.6 x 661.5 um),
+since the edge rows' rails, wells and implants reach up to 0.63 um past the
+rows and must stay inside the abstract's outline. Its SRAM clock pins hang four
+tree buffers nearer the root than its registers, so that they need few hold
+buffers, and it routes at 54.02%, an open item. The chip's core is
+1,920.5 x 3,160.1 um in a die of 2,597 x 3,839 um (run 79).
 
 Utilization is cell and macro area over core area. For the top it is the top's
 own cells and SRAMs over the core area outside the partition outlines. The

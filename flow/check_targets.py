@@ -13,7 +13,7 @@ from pathlib import Path
 # The floorplan and scan targets of the specification, per level.
 IO_ROW_START_UM = 140.0          # 70 um bond pad and 70 um seal-ring offset
 PAD_DEPTH_UM = 180.0
-CORE_RING_UM = 20.0
+CORE_RING_UM = 18.0             # 2.5 um to the ring, two 6 um rings 2 um apart, 1.5 um to the pads
 REGION_SHARE_PCT = 80.0          # of a unit's cell area inside its column or band
 PARTITION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
