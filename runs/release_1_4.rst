@@ -188,3 +188,73 @@ Open items
   top keeps a halo. The rows can only start a whole row (3.78 um) from the die's edge, and a core
   of 1,568.64 x 661.5 um routes at 54.15% against 54% (run 74).
 - The placed cell count and the east column's share, as before.
+
+Outline, utilization and the second build (runs 76 to 81)
+----------------------------------------------------------
+
+Run 71's partition core filled its die's height, and its edge rows' rails, wells and implants
+reached 0.63 um past the abstract's outline above and below. A core one row in from the north and
+south edges holds 11,859 um2 less, which put the routed partition at 54.15% (run 74). Run 77 tried
+to win that back. A core a site wider routed at 54.11%, but its wells then reach 0.24 um past
+the west and east edges, so the west and east margins stay one site. The trials, all on the core
+of 1,568.64 x 661.5 um unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Routed utilization
+   * - spare setup slack given to area after the tree
+     - 54.15% (54.07% on the wider core)
+   * - clock leaf buffers of drive 2 and 4 only (wider core)
+     - 54.03%, tree skew 236 ps against its 200 ps
+   * - leaf clusters of 100 and 200 um
+     - 54.19%, 54.22%
+   * - synthesis at top effort, or for area (wider core)
+     - 54.09%, 54.25%
+   * - SRAM clock pins behind a delay cell
+     - stopped: 347 hold buffers, since a later SRAM clock asks for more hold
+   * - SRAM clock pins four, five, six buffers nearer the root
+     - 54.02%, 54.04%, 54.03%
+   * - the same with hold margins of 0.07 and 0.05 ns
+     - 54.03%, 54.03%
+   * - a scan enable tree of full clusters of 8, every port's net held
+     - 54.26%
+
+The SRAMs ask for 0.37 ns of hold at the fast corner, and their read paths had 1.2 to 1.5 ns of
+setup to spare, so clocking them four buffers earlier took the hold buffers from 276 to 179 and is
+kept. The partition still routes at 54.02%, about 240 um2 over, and stands as
+``utilization_demod``. In the SRAM trial the hold repair had sized the flush input's buffer into a
+delay cell, which the repair after global routing then took out (sign-off ``electrical``:
+``port_buffers``), so the partition now holds each port's buffer before that repair.
+
+At the top the core ring stood 4.5 um from the core. At 2.5 um the core starts 338 um in and is
+3.84 um wider in the same die width, and with the ECO's setup repair by sizing alone the top routes
+at 51.53% (run 79), where run 75 gave 52.07%. The floorplan check's ring clearance follows (18 um
+in place of 20). The flat check at revision 0.1.4 reads +0.303 ns.
+
+Run 80 built commit 9e982b6 in a clean clone. Both whole runs end in SIGNOFF OPEN with 24 checks
+passed at each, open only on the margins run, the checks that stop on it and the chip's
+``levels``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN demod (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+   figures: ... setup_slack_ns=0.32066 hold_slack_ns=0.075405 ... power_mw=13.836
+   SIGNOFF OPEN giresun_rx (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
+   figures: ... setup_slack_ns=0.27963 hold_slack_ns=0.10059 ... power_mw=93.102
+   handoff_check: 12 timing runs, worst setup +0.280 ns, worst hold +0.075 ns, 0 faults PASS
+
+The own check ``clock_skew`` fails: ``core_clk`` skew with OCV is 0.865 ns against 0.7 ns, from
+a channelizer register at 2.374 ns to a partition register at 3.239 ns. The chip's ECO balances
+the partitions' clock pins by an excess measured on earlier partitions (0.175 ns), and the new
+partition's tree reaches its latest register later. It is listed as ``clock_skew`` and was not
+mended in this build: ``make partition-excess`` measures the new excess, and the ECO and the
+chip's sign-off must then run again. The own check ``layout_targets`` failed on the old ring
+clearance and passes at commit 7a29a0b on the same layout. The release bars were not run on run
+80's build.
+
+Run 81 measured coverage and mutants on a copy whose bench leaves the margins run out, once the
+bench streams the carrier phase case: the partition catches 24 of 30 (survivor 30 is now caught;
+22, one bit of the I - Q window, still survives the chip's bench, and the detector's unit
+testbench catches it) and the chip 23 of 30, both under the bar of 26.

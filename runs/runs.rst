@@ -1042,3 +1042,75 @@ the figures of the sign-off command's whole runs or release bars.
      - n/a
      - 52.07% top
      - :doc:`release_1_4`
+   * - 76
+     - both
+     - clean rebuild of commit 8cf9218 through the chip ECO (a new build folder): the same figures as run 71, partition 53.52% and top 52.42% routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53.52% partition, 52.42% top
+     - :doc:`release_1_4`
+   * - 77
+     - demod
+     - sixteen partition trials on the core one row clear of the die (1,568.64 x 661.5 um) or a site wider (1,569.6 um, whose wells then reach 0.24 um past the west and east edges): spare slack given to area, clock leaf buffers of drive 2 and 4, wider leaf clusters, synthesis at top effort or for area, SRAM clock pins moved up the tree by a delay cell, four, five or six buffers, hold margins of 0.07 and 0.05 ns, a scan enable tree of full clusters; the SRAM clock pins four buffers up keep 179 hold buffers in place of 276 (sign-off slack +0.369 ns setup, +0.075 ns hold); one trial's repair after global routing took out the flush input's buffer
+     - +0.369 partition (sign-off slack, SRAM taps trial)
+     - n/a
+     - +0.075 partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.02% to 54.26% partition
+     - :doc:`release_1_4`
+   * - 78
+     - both
+     - the chip with its core 2 um nearer the pads on each side (ring 2.5 um from the core, core 1,920.48 um wide, growth 0.15) and the ECO's setup repair by sizing alone, on release 1.4's partition
+     - +0.154 chip at revision 0.1.4 (ECO's)
+     - n/a
+     - +0.097 chip (ECO's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51.42% top
+     - :doc:`release_1_4`
+   * - 79
+     - both
+     - the committed flow of commit 9e982b6 in the working build, with part of the sign-off checks (slack, electrical, clocks) and the own checks kit_revision, flat_timing and layout_targets: partition 54.02%, top 51.53%, flat setup at revision 0.1.4 +0.303 ns; the revision check first stopped on a report with two paths
+     - +0.321 partition, +0.280 chip
+     - 0
+     - +0.075 partition, +0.101 chip
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.02% partition, 51.53% top
+     - :doc:`release_1_4`
+   * - 80
+     - both
+     - release 1.4's build in a clean clone of 9e982b6, make signoff with --record and make handoff: both whole runs SIGNOFF OPEN (24 checks passed at each) on the margins-related items and the chip's levels; hand-off read test 0 faults; own checks fail clock_skew (core_clk 0.865 ns with OCV against 0.7 ns) and layout_targets on the old 340 um ring clearance, which passes again at 7a29a0b
+     - +0.321 partition, +0.280 chip
+     - 0
+     - +0.075 partition, +0.101 chip
+     - n/a
+     - 0
+     - 368,037 partition, 577,554 top
+     - n/a
+     - 54.02% partition, 51.53% top
+     - :doc:`release_1_4`
+   * - 81
+     - both
+     - a measurement on a copy of commit b7fe030 whose bench leaves the margins run out: coverage passes at both levels, mutants catch 24 of 30 in the partition (survivor 30 now caught by the carrier phase case, 22 still survives) and 23 of 30 at the chip
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_4`
