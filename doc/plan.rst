@@ -193,8 +193,11 @@ The pinout fixes the data flow from west to east. The core has five regions.
 Each I/O row starts 140 um inside the die edge (70 um bond pad and 70 um
 seal-ring offset) and the pads are 180 um deep. The core ring stands 2.5 um
 from the core, as two 6 um rings 2 um apart, and leaves 1.5 um to the pads, so
-it takes 18 um and the die is the core plus 338 um on each side (340 um up to
-release 1.4, with the ring 4.5 um from the core).
+it takes 18 um and the core sits at least 338 um inside each die edge (340 um up
+to release 1.4, with the ring 4.5 um from the core). On the rows' grid the core
+stands 338.40 um from the west edge, 338.12 um from the east, 340.20 um from the
+south and 338.72 um from the north, so the ring's outer edge is 1.6 to 3.7 um
+from the pad rows (run 80).
 
 Partitions route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps
 (which also cross the SRAMs' Metal4 supply pins) and TopMetal1 straps over the
@@ -229,8 +232,9 @@ the 340 um ring clearance on every side (run 28). The placements are recorded
 in the runs table. The partition's detector later grew by 86 registers
 for its second sign pair. Its core now stands one site in from the west and
 east edges and one row in from the north and south ones (1,568.6 x 661.5 um),
-since the edge rows' rails, wells and implants reach up to 0.63 um past the
-rows and must stay inside the abstract's outline. Its SRAM clock pins hang four
+since the TopMetal1 landings of the edge rails' vias reach 0.63 um past the
+rows, and the cells' wells and implants up to 0.39 um, and all must stay inside
+the abstract's outline. Its SRAM clock pins hang four
 tree buffers nearer the root than its registers, so that they need few hold
 buffers, and it routes at 54.02%, an open item. The chip's core is
 1,920.5 x 3,160.1 um in a die of 2,597 x 3,839 um (run 79).
