@@ -264,7 +264,8 @@ written.
 
 The four record FIFOs are served round robin, one whole chunk at a time,
 starting from FIFO 0 after every reset of the ``host`` side. An empty FIFO is
-skipped.
+skipped, and so is a FIFO for two ``host_clk`` edges after the final byte of
+each of its chunks, while its next chunk is read.
 
 ``host_pause`` is taken on the rising edge of ``host_clk``. When it is first
 high at edge n, at most two more bytes are transferred, at edges n+1 and n+2,
@@ -547,7 +548,7 @@ its own clock. Nothing here resets the ``core_clk`` domain, which is reset by
    * - ``adc_clk`` stop
      - once the stop is declared, the core takes the words already in the capture FIFO, requests the ``adc`` reset, clears its read side and pulses ``flush``; ``ADC_STOPS`` counts it; open packets end truncated; the word taken at the last rising edge before the stop never reaches the FIFO and is left out
    * - ``adc_clk`` return
-     - the ``adc`` side leaves reset after two ``adc_clk`` edges and sets its ready flag; the words at those two rising edges are left out, and the core reads every word from the third edge on; bins are valid again after the delay line refills
+     - the ``adc`` side leaves reset after two ``adc_clk`` edges and sets its ready flag; the words at those two rising edges are left out, and the core reads every word from the third edge on, or, where ``adc_clk`` returns within 22 ``core_clk`` periods of its last rising edge before the stop, from the third or the fourth; bins are valid again after the delay line refills
    * - ``adc`` reset by ``CONTROL``
      - as an ``adc_clk`` stop, except that ``ADC_STOPS`` does not count it; the core waits until the capture FIFO is empty before the reset; with ``adc_clk`` running, the core leaves out five or six consecutive words: those at the last two or three rising edges before the reset, which reach the FIFO after the core saw it empty, and those at the edges up to the second one after the reset request, which release the reset
    * - ``host_clk`` stop
