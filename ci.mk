@@ -7,13 +7,9 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function-check
 ci: model-test unit-test function-check ci-flow early-demod early-giresun_rx targets
 
-# The locked margins case holds payload words that the receiver decoded before the preamble
-# detector's metric took the better of two sign pairs, and stands in signoff/pending.
-KNOWN_CASE_DIFFERENCES = margins/packets.txt
-
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
-	$(PYTHON) -m model.cases --check $(addprefix --known ,$(KNOWN_CASE_DIFFERENCES))
+	$(PYTHON) -m model.cases --check
 
 # Unit testbenches of the channelizer, the partition's front and back ends, the router, the
 # record path and the top's smoke and trigger tests. The channelizer's bins reach no pin, so
