@@ -231,13 +231,17 @@ The columns are therefore sized from the measured unit areas rather than at
 the 340 um ring clearance on every side (run 28). The placements are recorded
 in the runs table. The partition's detector later grew by 86 registers
 for its second sign pair. Its core now stands one site in from the west and
-east edges and one row in from the north and south ones (1,568.6 x 661.5 um),
-since the TopMetal1 landings of the edge rails' vias reach 0.63 um past the
-rows, and the cells' wells and implants up to 0.39 um, and all must stay inside
-the abstract's outline. Its SRAM clock pins hang four
-tree buffers nearer the root than its registers, so that they need few hold
-buffers, and it routes at 54.02%, an open item. The chip's core is
-1,920.5 x 3,160.1 um in a die of 2,597 x 3,839 um (run 79).
+east edges, and its 176 rows stand 1.68 um above the south edge and 2.10 um
+below the north one (1,568.6 x 665.3 um), four and five routing tracks of
+0.42 um, so that the tracks, which start at the die's origin, keep their place
+in the rows. The TopMetal1 landings of the edge rails' vias reach 0.63 um past
+the rows, and the cells' wells and implants up to 0.39 um, and all must stay
+inside the abstract's outline. The floorplan snaps a core to a grid of rows
+from the die's origin, so the flow makes the rows again on the planned core.
+Its SRAM clock pins hang one tree buffer nearer the root than its registers,
+so that they need fewer hold buffers while staying within the 0.5 ns that an
+SRAM clock may come early. The chip's core is 1,920.5 x 3,160.1 um in a die of
+2,597 x 3,839 um (run 79).
 
 Utilization is cell and macro area over core area. For the top it is the top's
 own cells and SRAMs over the core area outside the partition outlines. The
@@ -320,12 +324,13 @@ Routed balance
   limit on that derated figure: 0.45 ns on ``host_clk`` and 0.63 ns on
   ``core_clk`` and ``scan_clk``. At the 2.8 ns insertion of the routed chip
   that leaves about 0.37 ns of plain spread on ``core_clk``. A partition's
-  registers are taken at its pin plus its slow view's insertion and 0.176 ns,
-  the excess that the flat check measured over the view at the slow corner in
-  run 31 (1.294 against 1.118 ns). The slow corner scales the extraction's
-  capacitance by 1.12, from which the view is not written, and that explains
-  only part of the excess. The fast corner is not balanced separately, since
-  its spreads are about half the slow ones.
+  registers are taken at its pin plus its slow view's latest sink (the view's
+  max clock tree arc; its min arc is the SRAM clock pins, which come early on
+  purpose) and the excess that the flat check measures over that at the slow
+  corner, which the balance after the tree and the ECO's balance both add. The
+  slow corner scales the extraction's capacitance by 1.12, from which the view
+  is not written. The fast corner is not balanced separately, since its spreads
+  are about half the slow ones.
 
 Insertion point
   We measure insertion from the core side of the clock's pad (its ``p2c``

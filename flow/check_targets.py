@@ -172,6 +172,21 @@ def pending_keys(path=PENDING):
     return {line.split()[0] for line in path.read_text().splitlines() if line.strip()}
 
 
+def pending_stand(key, path=PENDING):
+    """The figure at which an open item stands: the first number of its row. A listed miss stands
+    only at that figure, so a result further from the target fails although the item is listed."""
+    if not path.exists():
+        return None
+    for line in path.read_text().splitlines():
+        fields = line.split(maxsplit=1)
+        if len(fields) == 2 and fields[0] == key:
+            found = re.search(r"\d[\d,]*(?:\.\d+)?", fields[1])
+            if not found:
+                raise ValueError(f"the open item {key} names no figure to stand at")
+            return float(found.group(0).replace(",", ""))
+    return None
+
+
 class Checker:
     def __init__(self, level, pending=PENDING):
         self.level = level

@@ -98,9 +98,11 @@ def plan_partition(level):
     core_height = snap_up(placed / outline["utilization"] / core_width, ROW_HEIGHT)
     if "max_core_height_um" in outline:
         core_height = min(core_height, snap_up(outline["max_core_height_um"], ROW_HEIGHT))
-    margin_x, margin_y = outline["margin_um"]
-    core = [margin_x, margin_y, margin_x + core_width, margin_y + core_height]
-    die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
+    # Margins: west and east, then south and north (one value for both where they are equal).
+    margin_x, *margin_y = outline["margin_um"]
+    margin_south, margin_north = (margin_y * 2)[:2]
+    core = [margin_x, margin_south, margin_x + core_width, margin_south + core_height]
+    die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_north]
 
     placements = []
     lowest_macro = core[3]

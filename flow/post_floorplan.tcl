@@ -3,6 +3,37 @@ source $::env(FLOW_DIR)/scan_common.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# ROWS
+# The floorplan snaps the core to a grid of rows that starts at the die's origin. A plan's core
+# may start between two rows of that grid (the partition's, 1.68 um above its die's south edge,
+# on a routing track), so the rows are made again on the plan's core, of the same site and in the
+# same order of orientations.
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $::env(CORE_AREA) {expr {round($value * $dbu)}}] core_lx core_ly core_ux core_uy
+set rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} \
+  [$block getRows]]
+set first [lindex $rows 0]
+if {[lindex [$first getOrigin] 1] != $core_ly} {
+  set site [$first getSite]
+  set site_width [$site getWidth]
+  set site_height [$site getHeight]
+  set orientations [list [$first getOrient] [[lindex $rows 1] getOrient]]
+  set row_count [expr {($core_uy - $core_ly) / $site_height}]
+  set site_count [expr {($core_ux - $core_lx) / $site_width}]
+  foreach row $rows {
+    odb::dbRow_destroy $row
+  }
+  for {set index 0} {$index < $row_count} {incr index} {
+    odb::dbRow_create $block ROW_$index $site $core_lx [expr {$core_ly + $index * $site_height}] \
+      [lindex $orientations [expr {$index % 2}]] HORIZONTAL $site_count $site_width
+  }
+  set core [odb::Rect]
+  $core init $core_lx $core_ly $core_ux [expr {$core_ly + $row_count * $site_height}]
+  $block setCoreArea $core
+  puts "Rows: $row_count rows of $site_count sites made again from ([expr {double($core_lx) / $dbu}],\
+    [expr {double($core_ly) / $dbu}]) um"
+}
+
 # CLOCK GATES
 # Instantiated clock gates stay as written; repair must not size, move or remove them.
 foreach inst [$block getInsts] {

@@ -27,15 +27,12 @@ ECO_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88 revision 1.12
 # the repair's slack and that of the flat check.
 ECO_SETUP_MARGIN = 0.15
 ECO_HOLD_MARGIN = 0.03
-# Before the repair the chip's clock branches are balanced again on the routed extraction. The
-# partition's views are written from its extraction at unit capacitance, while sign-off and the
-# flat check take each corner's own, so the flat insertion from a partition's core_clk pin to the
-# mean of its flip-flops exceeds the slow view's by 0.175 ns on the mean of the four instances
-# (1.315 to 1.330 ns against 1.143 to 1.146 ns, make partition-excess on run 43, the gated RTL
-# in the frozen outlines; 0.190 ns on run 41 and 0.176 ns on run 31). The balance adds that
-# excess. The fast corner's (0.076 ns) is not balanced.
+# Before the repair the chip's clock branches are balanced again on the routed extraction. A
+# partition's registers are taken at its pin plus its slow view's latest sink and the excess that
+# the clock tree stage also adds (PARTITION_CLOCK_EXCESS in the top's config.mk, where it is
+# explained). The fast corner's excess is not balanced.
 ECO_CLOCK_TCL = $(FLOW)/giresun_rx/routed_clock.tcl
-ECO_PARTITION_EXCESS = 0.175
+ECO_PARTITION_EXCESS = $(shell sed -n 's/^export PARTITION_CLOCK_EXCESS = //p' $(FLOW)/giresun_rx/config.mk)
 
 # The partition ends with its final stage.
 DEMOD_FINAL = $(BUILD)/demod/final/demod

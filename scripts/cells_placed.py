@@ -6,7 +6,7 @@ from pathlib import Path
 from check_common import REPO, CheckError, finish, guarded, need_files
 
 sys.path.insert(0, str(REPO / "flow"))
-from check_targets import PENDING, pending_keys, read_def, read_lef  # noqa: E402
+from check_targets import PENDING, pending_keys, pending_stand, read_def, read_lef  # noqa: E402
 
 NAME = "cells_placed"
 KEY = "cells_placed"
@@ -73,9 +73,12 @@ def main():
     summary = f"{total:,} placed"
     if not low <= total <= high:
         miss = f"{total:,} placed cells against about {TARGET:,}"
-        if KEY in pending_keys(options.pending):
-            print(f"  open: {miss} [open item {KEY}]")
+        stand = pending_stand(KEY, options.pending)
+        if KEY in pending_keys(options.pending) and total <= stand:
+            print(f"  open: {miss} [open item {KEY}, which stands at {stand:,.0f}]")
             summary += ", 1 open"
+        elif KEY in pending_keys(options.pending):
+            failures.append(f"{miss}, above the {stand:,.0f} at which the open item {KEY} stands")
         else:
             failures.append(miss)
     return finish(NAME, failures, summary)

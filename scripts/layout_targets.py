@@ -8,7 +8,7 @@ from check_common import REPO, CheckError, finish, guarded, need_files
 
 sys.path.insert(0, str(REPO / "flow"))
 from check_targets import CORE_RING_UM, IO_ROW_START_UM, PAD_DEPTH_UM, PENDING, TARGETS, box_of, core_of, \
-    partition_stack, pending_keys, read_def, read_lef, region_shares, share_report  # noqa: E402
+    partition_stack, pending_keys, pending_stand, read_def, read_lef, region_shares, share_report  # noqa: E402
 
 NAME = "layout_targets"
 SUPPLY_PINS = {"vdd", "vss", "iovdd", "iovss"}
@@ -128,7 +128,12 @@ def main():
         for result in region_shares(design, masters, settings["region"], stack):
             figure, failure = share_report(result)
             figures.append(figure)
-            if failure and f"region_{result[0]}" in open_keys:
+            # A listed miss stands at the share of its row; a share below it fails.
+            stand = pending_stand(f"region_{result[0]}", options.pending)
+            if failure and stand is not None and result[1] < stand:
+                failures.append(f"{failure}, and under the {stand:.1f}% at which the open item region_{result[0]} "
+                                f"stands")
+            elif failure and f"region_{result[0]}" in open_keys:
                 figures.append(f"open: {failure} [open item region_{result[0]}]")
                 opened += 1
             elif failure:

@@ -12,11 +12,11 @@ SCRIPT = Path(__file__).resolve().parent / "partition_excess.tcl"
 
 
 def view_insertion(path, slew):
-    """The view's clock insertion at a pin slew, as the top's clock balance reads it: the mean of
-    the rising min and max clock tree arcs, interpolated in slew and taken at the last load."""
+    """The view's clock insertion at a pin slew, as the top's clock balance reads it: the rising
+    max clock tree arc (the latest sink), interpolated in slew and taken at the last load."""
     text = Path(path).read_text(errors="replace")
     total = 0.0
-    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+    for kind in ("max_clock_tree_path",):
         arc = re.search(rf'timing_type : {kind};\s*cell_rise\((\w+)\)\s*\{{\s*values\("([^"]+)"', text)
         if not arc:
             raise CheckError(f"{path} has no {kind} arc")
@@ -32,7 +32,7 @@ def view_insertion(path, slew):
                 value = values[position - 1] + share * (values[position] - values[position - 1])
                 break
         total += value
-    return total / 2.0
+    return total
 
 
 def main():

@@ -31,9 +31,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
 # CLOCK TREE
 # Repair after the tree times the shift mode beside the functional one.
 export LEVEL_SHIFT_SDC = $(REPO_DIR)/constraints/demod_shift.sdc
-# Four buffers up took the hold buffers from 276 to 179, 71 of them at SRAM pins before and 17
-# after (run 77).
-export SRAM_CLOCK_LEVELS = 4
+# One buffer up: the flat check allows an SRAM clock pin 0.5 ns before the registers' mean, and
+# four buffers up (run 80) put the pins 0.65 to 0.75 ns early. One, two and four buffers up left
+# 231, 226 and 173 hold buffers, against 246 with none (run 82 trials).
+export SRAM_CLOCK_LEVELS = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/demod/port_buffers.tcl

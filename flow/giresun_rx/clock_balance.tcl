@@ -14,7 +14,8 @@ foreach inst [$block getInsts] {
   }
   set pin [get_pins [$inst getName]/core_clk]
   set slew [get_property $pin slew_max_rise]
-  set arrival [expr {[get_property $pin arrival_max_rise] + [::view_insertion $::env(PARTITION_VIEWS)/[$master getName]_slow.lib $slew]}]
+  set arrival [expr {[get_property $pin arrival_max_rise] + [::view_insertion $::env(PARTITION_VIEWS)/[$master getName]_slow.lib $slew] \
+    + $::env(PARTITION_CLOCK_EXCESS)}]
   lappend partition_arrivals $arrival
   set partition_insertion([$inst getName]) [expr {$arrival - [get_property $pin arrival_max_rise]}]
   puts [format "Clock balance: %s pin %.3f ns, its registers %.3f ns" [$inst getName] [get_property $pin arrival_max_rise] $arrival]

@@ -1,11 +1,14 @@
 # PARTITION INSERTION
 # The partition's slow view gives its insertion as clock tree path tables against the slew at its
-# pin. The mean of the earliest and latest is what the top's registers are balanced to.
+# pin. Its registers follow the pin by the latest sink, the max_clock_tree_path arc, which is what
+# the top's registers are balanced to. The min arc is the partition's SRAM clock pins, which hang
+# nearer the root on purpose (SRAM_CLOCK_LEVELS), so the mean of both arcs lay 0.3 to 0.4 ns
+# before the registers.
 proc ::view_insertion {lib_file slew} {
   set text [read [set handle [open $lib_file]]]
   close $handle
   set total 0.0
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
+  foreach kind {max_clock_tree_path} {
     set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"}]
     regexp $pattern $text -> template values
     set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}]
@@ -24,7 +27,7 @@ proc ::view_insertion {lib_file slew} {
     }
     set total [expr {$total + $value}]
   }
-  return [expr {$total / 2.0}]
+  return $total
 }
 
 # REGISTERS BEHIND A CLOCK NET

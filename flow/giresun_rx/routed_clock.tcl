@@ -140,7 +140,7 @@ proc ::balance_routed_clocks {} {
 
   # CORE_CLK BRANCHES
   # The trunk's taps, the clock gates and the partitions' pins. A partition's registers follow its
-  # pin by the insertion of its slow view and the excess that the flat check measures over the
+  # pin by its slow view's latest sink and the excess that the flat check measures over the
   # view.
   set branches {}
   foreach inst [$block getInsts] {
