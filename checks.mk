@@ -23,7 +23,7 @@ OWN_TIMER ?= $(PNR_EXE)
 OWN_TIMEOUT ?= 3600
 
 OWN_CHECKS = flat_timing clock_skew kit_revision reset_xcheck reset_xcheck_demod clock_stop scan_shift \
-  scan_shift_demod trigger_stages layout_targets layout_targets_demod cells_placed
+  scan_shift_demod trigger_stages layout_targets layout_targets_demod cells_placed partition_excess
 
 # Each timing corner reads the extraction of its own corner that the hand-off carries, and the
 # Liberty that sign-off reads: the flow's copy of the standard cells, and the kit's SRAM and pads.
@@ -60,6 +60,10 @@ own_layout_targets = $(PYTHON) scripts/layout_targets.py giresun_rx --def $(OWN_
 own_cells_placed = $(PYTHON) scripts/cells_placed.py --partition-report $(demod_DIR)/report/summary.txt \
   --top-report $(giresun_rx_DIR)/report/summary.txt --partition-def $(OWN_PARTITION_DEF) --top-def $(OWN_TOP_DEF) \
   --lef $(TECH_LEF) $(GIRESUN_RX_LEFS)
+# The excess that both clock balances of the top add to a partition's view must be the one that
+# the flat check measures on the same build.
+own_partition_excess = $(PYTHON) scripts/partition_excess.py $(own_levels) --corners $(OWN_CORNERS) --modes func \
+  --views $(VIEWS) --setting $(ECO_PARTITION_EXCESS) --work $(OWN_CHECKS_DIR)/partition_excess
 own_layout_targets_demod = $(PYTHON) scripts/layout_targets.py demod --def $(OWN_PARTITION_DEF) \
   --lef $(TECH_LEF) $(DEMOD_LEFS)
 
@@ -74,7 +78,7 @@ own-checks: $(CHIP_FINAL)
 	echo "own checks passed: $(OWN_CHECKS)" | tee $(OWN_CHECKS_DIR)/summary.txt
 
 # The timing checks read the corners' extractions of the hand-off.
-own-check-flat_timing own-check-clock_skew own-check-kit_revision: handoff-spef
+own-check-flat_timing own-check-clock_skew own-check-kit_revision own-check-partition_excess: handoff-spef demod-views
 
 own-check-cells_placed: demod-report giresun_rx-report
 
@@ -87,15 +91,13 @@ own-check-%:
 	  tail -1 $(OWN_CHECKS_DIR)/$*.txt | grep -q "PASS$$" && [ $$status -eq 0 ]
 
 # PARTITION CLOCK EXCESS
-# A measurement for the flow's ECO_PARTITION_EXCESS, not an own check: each partition instance's
-# flat insertion, from its core_clk pin to the mean of its flip-flops, on each corner's own
-# extraction, against its view's insertion at the pin's slew.
+# Each partition instance's flat insertion, from its core_clk pin to the mean of its flip-flops,
+# on each corner's own extraction, against its view's latest sink at the pin's slew. The own check
+# partition_excess fails where the slow corner's mean lies over 0.01 ns from the flow's
+# PARTITION_CLOCK_EXCESS; this target shows the table.
 .PHONY: partition-excess
-partition-excess: handoff-spef demod-views
-	mkdir -p $(OWN_CHECKS_DIR)
-	$(PYTHON) scripts/partition_excess.py $(own_levels) --corners $(OWN_CORNERS) --modes func --views $(VIEWS) \
-	  --work $(OWN_CHECKS_DIR)/partition_excess > $(OWN_CHECKS_DIR)/partition_excess.txt 2>&1; \
-	  status=$$?; cat $(OWN_CHECKS_DIR)/partition_excess.txt; exit $$status
+partition-excess:
+	status=0; $(MAKE) own-check-partition_excess || status=1; cat $(OWN_CHECKS_DIR)/partition_excess.txt; exit $$status
 
 # CLOCK GATE ENABLES
 # A measurement for the power record: setup and hold at every clock gate's enable pin, flat after

@@ -40,6 +40,9 @@ def main():
                                                  "core_clk pin to the mean of its flip-flops, against its view's.")
     add_design_arguments(parser, ["func"])
     parser.add_argument("--views", required=True, help="folder of the partition's timing views, PARTITION_CORNER.lib")
+    parser.add_argument("--setting", type=float,
+                        help="the excess that the flow's clock balances add at the slow corner, to compare")
+    parser.add_argument("--tolerance", type=float, default=0.01, help="how far the setting may lie from the measure")
     options = parser.parse_args()
     work = work_folder(options.work, NAME)
     failures = []
@@ -66,6 +69,13 @@ def main():
             excess.setdefault(corner, []).append(flat - expected)
             print(f"{corner:<7}{instance:<10}{len(flops[instance]):>7}{flat:>8.3f}{expected:>8.3f}"
                   f"{flat - expected:>+8.3f}")
+    if options.setting is not None:
+        if "slow" not in excess:
+            raise CheckError("no slow corner to compare the setting with")
+        measured = statistics.fmean(excess["slow"])
+        if abs(measured - options.setting) > options.tolerance:
+            failures.append(f"the flow adds {options.setting:+.3f} ns, and the slow corner measures {measured:+.3f} ns, "
+                            f"more than {options.tolerance} ns apart")
     summary = "excess of flat insertion over the view's, mean of the instances: " + ", ".join(
         f"{corner} {statistics.fmean(values):+.3f} ns" for corner, values in excess.items())
     return finish(NAME, failures, summary)
