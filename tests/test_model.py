@@ -667,22 +667,15 @@ def test_cases_writes_only_named_cases():
         cases.main(["--check", "--case", "carrier_phase"])
 
 
-# The locked margins case holds payload words that the receiver decoded before the preamble
-# detector's metric took the better of two sign pairs (signoff/pending, cases_margins).
-KNOWN_CASE_DIFFERENCES = ["margins/packets.txt"]
-
-
 def test_cases_check_passes():
-    known = [argument for name in KNOWN_CASE_DIFFERENCES for argument in ("--known", name)]
-    result = subprocess.run([sys.executable, "-m", "model.cases", "--check", *known], cwd=ROOT,
+    result = subprocess.run([sys.executable, "-m", "model.cases", "--check"], cwd=ROOT,
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "cases match" in result.stdout
 
 
 def test_cases_check_fails_on_a_listed_file_that_matches():
-    result = subprocess.run([sys.executable, "-m", "model.cases", "--check", "--known", "stop/adc.hex",
-                             *[argument for name in KNOWN_CASE_DIFFERENCES for argument in ("--known", name)]],
+    result = subprocess.run([sys.executable, "-m", "model.cases", "--check", "--known", "stop/adc.hex"],
                             cwd=ROOT, capture_output=True, text=True, timeout=120)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "listed but matches: tests/cases/stop/adc.hex" in result.stdout
