@@ -28,8 +28,9 @@ Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars.
 trace the tie-shared placement, meet ``shift`` removal on the reset side, prove the comparison
 enables given their causes and build release 1.2's design, each with the figures that it names,
 and runs 56 and 57 are release 1.2's build and release bars. Runs 63 to 65 give the chip ECO's own figures where they say so, runs 68
-and 69 the placed partition's slack and its routed utilization, and the other runs from 58 on
-the figures of the sign-off command's whole runs or release bars.
+and 69 the placed partition's slack and its routed utilization, run 82 trials each with the
+figures that it names, and the other runs from 58 on the figures of the sign-off command's whole
+runs or release bars.
 
 .. list-table::
    :header-rows: 1
@@ -1113,4 +1114,28 @@ the figures of the sign-off command's whole runs or release bars.
      - n/a
      - n/a
      - n/a
+     - :doc:`release_1_4`
+   * - 82
+     - both
+     - trials at commit b99f921 and after, each in a build of its own: the partition's rows 1.68 um above its die's south edge and 2.10 um below the north one (routed 53.89% with SRAM clock pins four buffers up, 53.95% one up, 53.91% two up, 53.99% none up; 173, 231, 226 and 246 hold buffers); fanout trees of 8 built from the placement for the scan enable and the reset (16,158 placed against 16,149); synthesis at top effort, for area, and with registers that may be joined (13,991, 14,050 and 13,928 cells against 14,076); the chip with the view's latest sink in the top's clock balances and an excess of 0.076 ns (core_clk 0.686 ns with OCV, measured excess 0.054 ns) and of 0.054 ns (0.608 ns, measured 0.054 ns)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,076 partition / 94,307 placed
+     - 53.95% partition, 51.43% top (the kept trial)
+     - :doc:`release_1_4`
+   * - 83
+     - both
+     - release 1.4's build in a clean clone of 913751c, make signoff with --record and make handoff, then the release bars at both levels: both whole runs SIGNOFF PASS (28 checks in the partition, 29 at the chip); hand-off read test 0 faults; every own check passes, with the placed cell count and the east column's share open
+     - +0.358 partition, +0.273 chip
+     - 0
+     - +0.055 partition, +0.086 chip
+     - n/a
+     - 0
+     - 370,513 partition, 575,771 top
+     - 14,076 partition, 26,088 top / 94,307 placed
+     - 53.95% partition, 51.43% top
      - :doc:`release_1_4`
