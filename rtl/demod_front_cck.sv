@@ -40,6 +40,16 @@ module demod_front_cck (
     return {sum_i, sum_q};
   endfunction
 
+  // A sum of four chips of 6 bits needs 8 bits and one of eight chips 9, so the registers keep
+  // those and the bits above them are the sign again.
+  function automatic logic [17:0] kept_outcome(input logic [19:0] outcome);
+    return {outcome[18:10], outcome[8:0]};
+  endfunction
+
+  function automatic logic [19:0] full_outcome(input logic [17:0] outcome);
+    return {outcome[17], outcome[17:9], outcome[8], outcome[8:0]};
+  endfunction
+
   // CANDIDATES
   // phi2 runs outside phi3. At 5.5 Mb/s only phi2 = 1 and 3 with phi3 = 0.
 
@@ -101,7 +111,7 @@ module demod_front_cck (
   logic       level1_first;
   logic       level1_last;
   logic [3:0] level1_phases;
-  logic [8:0] level1_a_i, level1_a_q, level1_b_i, level1_b_q;
+  logic [7:0] level1_a_i, level1_a_q, level1_b_i, level1_b_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,30 +119,32 @@ module demod_front_cck (
       level1_first <= 1'b0;
       level1_last <= 1'b0;
       level1_phases <= 4'd0;
-      level1_a_i <= 9'd0;
-      level1_a_q <= 9'd0;
-      level1_b_i <= 9'd0;
-      level1_b_q <= 9'd0;
+      level1_a_i <= 8'd0;
+      level1_a_q <= 8'd0;
+      level1_b_i <= 8'd0;
+      level1_b_q <= 8'd0;
     end else begin
       level1_valid <= running && issuing && !flush;
       level1_first <= candidate == 4'd0;
       level1_last <= last_issue;
       level1_phases <= {phi2, phi3};
-      level1_a_i <= a_negated[18:10];
-      level1_a_q <= a_negated[8:0];
-      level1_b_i <= b[18:10];
-      level1_b_q <= b[8:0];
+      level1_a_i <= a_negated[17:10];
+      level1_a_q <= a_negated[7:0];
+      level1_b_i <= b[17:10];
+      level1_b_q <= b[7:0];
     end
   end
 
   // FOUR PHI4 OUTCOMES
 
   logic [3:0][19:0] outcomes;
+  logic [3:0][17:0] outcomes_kept;
 
   always_comb begin
     for (int phi4 = 0; phi4 < 4; phi4++) begin
       outcomes[phi4] = turn_add(10'($signed(level1_b_i)), 10'($signed(level1_b_q)),
                                 10'($signed(level1_a_i)), 10'($signed(level1_a_q)), 2'(phi4 + 2));
+      outcomes_kept[phi4] = kept_outcome(outcomes[phi4]);
     end
   end
 
@@ -143,7 +155,7 @@ module demod_front_cck (
   logic             level2_first;
   logic             level2_last;
   logic [3:0]       level2_phases;
-  logic [3:0][19:0] level2_outcomes;
+  logic [3:0][17:0] level2_outcomes;
   logic             level2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +168,7 @@ module demod_front_cck (
 
   clock_gate u_level2_gate (
     .clk         (clk),
-    .enable      ({level1_first, level1_last, level1_phases, outcomes}
+    .enable      ({level1_first, level1_last, level1_phases, outcomes_kept}
                   != {level2_first, level2_last, level2_phases, level2_outcomes} || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (level2_clk)
@@ -172,7 +184,7 @@ module demod_front_cck (
       level2_first <= level1_first;
       level2_last <= level1_last;
       level2_phases <= level1_phases;
-      level2_outcomes <= outcomes;
+      level2_outcomes <= outcomes_kept;
     end
   end
 
@@ -186,8 +198,8 @@ module demod_front_cck (
     for (int phi4 = 0; phi4 < 4; phi4++) begin
       logic [8:0] size_i;
       logic [8:0] size_q;
-      size_i = level2_outcomes[phi4][19] ? ~level2_outcomes[phi4][18:10] : level2_outcomes[phi4][18:10];
-      size_q = level2_outcomes[phi4][9] ? ~level2_outcomes[phi4][8:0] : level2_outcomes[phi4][8:0];
+      size_i = level2_outcomes[phi4][17] ? ~level2_outcomes[phi4][17:9] : level2_outcomes[phi4][17:9];
+      size_q = level2_outcomes[phi4][8] ? ~level2_outcomes[phi4][8:0] : level2_outcomes[phi4][8:0];
       if (size_i >= size_q) begin
         metrics[phi4] = size_i + {1'b0, size_q[8:1]};
       end else begin
@@ -203,7 +215,7 @@ module demod_front_cck (
   logic             level3_first;
   logic             level3_last;
   logic [3:0]       level3_phases;
-  logic [3:0][19:0] level3_outcomes;
+  logic [3:0][17:0] level3_outcomes;
   logic [3:0][8:0]  level3_metrics;
   logic             level3_clk;
 
@@ -269,8 +281,11 @@ module demod_front_cck (
 
   // RUNNING BEST
 
-  logic [8:0] best_metric;
-  logic       better;
+  logic [8:0]  best_metric;
+  logic        better;
+  logic [17:0] result_kept;
+
+  assign result_total = full_outcome(result_kept);
 
   always_comb begin
     for (int phi4 = 0; phi4 < 4; phi4++) begin
@@ -292,11 +307,11 @@ module demod_front_cck (
   always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_metric <= 9'd0;
-      result_total <= 20'd0;
+      result_kept <= 18'd0;
       result_phases <= 6'd0;
     end else begin
       best_metric <= level3_metrics[pick];
-      result_total <= level3_outcomes[pick];
+      result_kept <= level3_outcomes[pick];
       result_phases <= {level3_phases, pick};
     end
   end
