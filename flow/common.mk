@@ -28,6 +28,8 @@ export PLATFORM_TCL = $(FLOW_DIR)/scan_paths_free.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+# The top keeps the synthesizer's buffers into placement: without them, its placement drew the east
+# column's units out of their column in a trial (64% against 75%, run 84). The partition sets its own.
 export REMOVE_ABC_BUFFERS = 0
 export SKIP_REPORT_METRICS = 1
 
@@ -35,7 +37,8 @@ export SKIP_REPORT_METRICS = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 
 # PLACEMENT
-# Timing-driven placement would strip every buffer first, the scan_en tree with them.
+# Untimed placement at the top: there the synthesizer's buffers stay until placement, and
+# timing-driven placement would strip them first. The partition sets its own.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -3,7 +3,7 @@
 # and in the partition a few unused address and data bits) number 1,016 at the top and 522 in a
 # partition, and the stock flow gives each its own tie cell.
 # Here, before legalization, each SRAM's pins of one value are taken in order along its edge, and
-# up to 8 of them (the kit's fanout limit) within 40 um share one tie; pins of other nets may lie
+# up to 8 of them (the kit's fanout limit) within a span share one tie; pins of other nets may lie
 # between them. The other ties go with their nets. The shared nets are set dont_touch, since the
 # later timing repairs would otherwise give every pin its own tie again.
 #
@@ -16,7 +16,8 @@ source $::env(PLAN_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tie_fanout 8
-set tie_span [expr {40 * $dbu}]
+# The span is 40 um unless the level sets SRAM_TIE_SPAN_UM.
+set tie_span [expr {([info exists ::env(SRAM_TIE_SPAN_UM)] ? $::env(SRAM_TIE_SPAN_UM) : 40) * $dbu}]
 foreach macro $::plan_macros {
   lassign $macro name x y orientation halo
   set ::sram_halo([string map {\\ {}} $name]) [expr {round([lindex $halo 1] * $dbu)}]

@@ -42,7 +42,7 @@ foreach pattern $::env(SYNTH_KEEP_CELLS) {
   }
 }
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt

@@ -35,10 +35,15 @@ TOOL_VERSIONS = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)
 synthesize = env SYNTH_TOP=$(1) SYNTH_RTL="$(abspath $(2))" SYNTH_SDC=$(abspath $(3)) SYNTH_LIBERTY="$(4)" \
   SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_OUT_DIR=$(7) \
   SYNTH_INCLUDE_DIR=$(REPO)/rtl SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
-  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS)" SYNTH_EFFORT=$(or $(SYNTH_EFFORT_$(1)),high) \
   bash -c '$(SYNTH_CMD) > $(7).log 2>&1 || { tail -20 $(7).log; exit 1; }' 
 
 SYNTH_DONT_USE = $(KIT_DONT_USE) $(PROJECT_DONT_USE)
+
+# The partition, placed four times, is built at the synthesizer's top effort: 87 cells fewer than
+# at high (13,991 against 14,078, run 84 trials), in 32 s against 11. The top stays at high, where
+# top effort gave the same netlist.
+SYNTH_EFFORT_demod = max
 
 # EQUIVALENCE RECIPE
 # $(1) work folder, $(2) top, $(3) netlist, $(4) synthesis stages, $(5) clocks, $(6) resets,

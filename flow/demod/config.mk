@@ -11,6 +11,9 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/demod.v
 export SDC_FILE ?= $(REPO_DIR)/constraints/demod_func.sdc
 
 # FLOORPLAN
+# The synthesizer's buffers, chosen before the cells had places, go before placement; the repairs
+# on the placement buffer anew where the wires need it (127 placed cells fewer, run 84 trials).
+export REMOVE_ABC_BUFFERS = 1
 # The outline, the macros' places and the pins' sides come from the generated plan.
 -include $(PLAN_DIR)/plan.mk
 export MIN_ROUTING_LAYER = Metal2
@@ -24,9 +27,18 @@ export TAPCELL_TCL = $(FLOW_DIR)/cut_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/demod/pdn.tcl
 
 # PLACEMENT
-# The outline already holds utilization at 54%, so the placer may spread cells to 60%.
-export PLACE_DENSITY = 0.60
+# Cells packed to 80% of the rows where they stand, and placed by timing, keep the nets short: at
+# 60% and untimed the repairs put 2,250 buffers on the placement, about 770 over the fanout limit's
+# minimum: the trees of the reset and the scan enable, repeaters on long wires, the port buffers.
+# Here the placed partition has 490 cells fewer with the other changes of run 84. Global routing still
+# ends with one track of overflow, and the routed partition fills 53.2% (run 84 trials). The
+# synthesizer's buffers are gone before this placement, so timing-driven placement strips none.
+export PLACE_DENSITY = 0.80
+export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
+# Up to 8 SRAM pins of one value within 200 um share a tie (67 ties for the 522 pins, against 86
+# within 40 um); a tie's 300 fF limit holds 8 pins and 200 um of wire with room to spare.
+export SRAM_TIE_SPAN_UM = 200
 
 # CLOCK TREE
 # Repair after the tree times the shift mode beside the functional one.
