@@ -1139,3 +1139,27 @@ runs or release bars.
      - 14,076 partition, 26,088 top / 94,307 placed
      - 53.95% partition, 51.43% top
      - :doc:`release_1_4`
+   * - 84
+     - both
+     - trials at commit 3a0bd90 and after, each in a build of its own, for fewer placed cells: in the partition the synthesizer's buffers removed before placement, SRAM ties within 200 um, densities of 0.70, 0.80 and 0.95, fanout trees built from the placement, setup repair on failing paths alone, the cures against crosstalk left out, synthesis at top effort or with registers it may join, the CCK registers with each sign once, timing-driven placement and slack given for area (16,223 down to 15,737 placed with the kept ones); at the top its buffers removed, ties within 200 um, densities of 0.75 and 0.85, timing-driven placement, one samples counter, and synthesis against run 83's view (28,358 to 29,600 placed, east column 53.7% to 74.8% at placement); a first clean build of 4e19d71 that a full disk stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,877 partition / 92,548 placed (the kept trial)
+     - 53.23% partition, 51.63% top (the kept trial)
+     - :doc:`release_1_4`
+   * - 85
+     - both
+     - release 1.4's build in a clean clone of 0625150, make signoff with --record and make handoff, then the release bars at both levels: both whole runs SIGNOFF PASS (28 checks in the partition, 29 at the chip); every own check passes, with the placed cell count and the east column's share open
+     - +0.362 partition, +0.161 chip
+     - 0
+     - +0.048 partition, +0.096 chip
+     - n/a
+     - 0
+     - 362,929 partition, 579,469 top
+     - 13,877 partition, 26,140 top / 92,548 placed
+     - 53.23% partition, 51.63% top
+     - :doc:`release_1_4`
