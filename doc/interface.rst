@@ -264,8 +264,9 @@ written.
 
 The four record FIFOs are served round robin, one whole chunk at a time,
 starting from FIFO 0 after every reset of the ``host`` side. An empty FIFO is
-skipped, and so is a FIFO for two ``host_clk`` edges after the final byte of
-each of its chunks, while its next chunk is read.
+skipped, and so is a FIFO for the three ``host_clk`` edges after the final byte
+of each of its chunks, while its next chunk is read: a tag byte transferred at
+one of those edges comes from another FIFO.
 
 ``host_pause`` is taken on the rising edge of ``host_clk``. When it is first
 high at edge n, at most two more bytes are transferred, at edges n+1 and n+2,
