@@ -447,3 +447,63 @@ flow's 0.054 ns. The routed east column holds 74.1% of its units' cell area, 0.7
 
 A disk that filled during a first clean build (run 84's own, of commit 4e19d71) stopped its chip
 run and one own check; it was not used.
+
+Placed cells and the east column (run 86 trials)
+-------------------------------------------------
+
+Run 86 repeats run 85's top placement from run 85's own synthesized top and partition views, at
+8 threads as in run 85: 29,600 placed top cells and 74.8% of the east column's units in the column
+at placement, as before. It then tries the top's settings that act only after global placement,
+so that the placement that decides the column's share stays as it is, with a fence on the column
+and three surveys of where the cells go. No trial comes near release 1.3's 91,445, and none was
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (top, from run 85's global placement unless it says otherwise)
+     - Top placed
+     - East column at placement
+   * - run 85's top, repeated
+     - 29,600
+     - 74.8%
+   * - SRAM ties shared within 200 um rather than 40
+     - 29,626
+     - 74.4%
+   * - repair margins of 10% rather than 20% on slew and capacitance
+     - 29,545
+     - 74.4%
+   * - the east column fenced, with its units' named cells as the fence's group (from the floorplan)
+     - 33,110
+     - 45.5% (100% of the named cells)
+
+In the partition, global placement without its routability mode placed the same 15,737 cells.
+
+- Registers. Synthesis that may join or drop registers joins or drops 19 more of the partition's
+  3,625 (constant bits of pin and state words, bits of the CCK level registers that equal others,
+  copies of a context and a valid register and of the flush) and 102 of the top's
+  4,709 (51 of them the ``SAMPLES`` counters, 18 the router's copies of the context and valid
+  words, 28 the channelizer's phases and rotator words). It synthesizes 33 cells more in the
+  partition (13,910) and 13 more at the top (26,183), so register copies are not where the cells
+  are.
+- Buffer trees. The partition's scan enable takes 643 buffers for 3,782 loads and its reset 617
+  for 3,644, against at least 540 and 520 under the kit's fanout limit of 8. The top's scan enable
+  takes 828 for 4,581 (654 at least) and its west reset 503 for 2,975 (424). The repair builds these
+  nets as chains of up to 14 levels, each buffer driving the next one and up to 7 loads. Over both
+  levels the trees hold about 1,150 buffers more than the least trees would, which is the size of
+  the gap, but run 84's own trees came out no smaller, since the repair plans such nets anew.
+- Long wires. At the top, 2,250 of the repair's 3,994 buffers lie on nets of fewer than 20 loads.
+  The worst path at placement, from FIFO 1's chunk word through its admission and level compare to
+  its level clock gate, takes 6.9 ns, and 29 of its 49 cells are the repair's repeaters (-11.8 ns
+  at global placement, before them). FIFOs 1 and 2 have the western SRAM slots (x = 812 to
+  1,515 um), and each 703 um SRAM has its data pins along the whole of its edge, 680 to 1,380 um
+  from the partitions' east pins and the host output.
+
+The fence shows why the column can't simply be fenced: its group can hold only the cells that
+carry the units' names, so the units' unnamed logic and the buffers on their nets stay outside,
+and the nets to the western SRAMs take about 3,500 more cells. With the FIFO SRAMs where they are,
+the top's cell count and the column's share trade against each other through the top's placement:
+run 84's top trials that saved 250 to 1,240 cells moved the share to 54% to 65%, and the settings
+that leave the placement alone save at most 55. Closing the count without losing the share needs
+a change to the FIFO floorplan, which is a change to the plan and takes its review and a whole
+run. No sign-off command ran on these trials.

@@ -28,8 +28,8 @@ Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars.
 trace the tie-shared placement, meet ``shift`` removal on the reset side, prove the comparison
 enables given their causes and build release 1.2's design, each with the figures that it names,
 and runs 56 and 57 are release 1.2's build and release bars. Runs 63 to 65 give the chip ECO's own figures where they say so, runs 68
-and 69 the placed partition's slack and its routed utilization, run 82 trials each with the
-figures that it names, and the other runs from 58 on the figures of the sign-off command's whole
+and 69 the placed partition's slack and its routed utilization, the trials of runs 82, 84 and 86 each with the
+figures that they name, and the other runs from 58 on the figures of the sign-off command's whole
 runs or release bars.
 
 .. list-table::
@@ -1162,4 +1162,16 @@ runs or release bars.
      - 362,929 partition, 579,469 top
      - 13,877 partition, 26,140 top / 92,548 placed
      - 53.23% partition, 51.63% top
+     - :doc:`release_1_4`
+   * - 86
+     - giresun_rx
+     - trials through placement from run 85's synthesized top, partition views and global placement: SRAM ties within 200 um, repair margins of 10%, the east column fenced, and surveys of register copies, buffer trees and long wires; none taken
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,545 to 33,110 top placed (29,600 repeated)
+     - n/a
      - :doc:`release_1_4`
