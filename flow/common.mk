@@ -42,11 +42,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# Setup repair runs at placement, before and after legalization. Cells may change their width
-# there, since legalization follows; the kit's default keeps each footprint, which left weak
-# drivers on long wires.
+# Setup repair runs at placement, before and after legalization. Every repair keeps each cell's
+# footprint: the kit's settings, which the flow reads after these, hold MATCH_CELL_FOOTPRINT at 1.
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export MATCH_CELL_FOOTPRINT = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

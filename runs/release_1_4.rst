@@ -473,11 +473,28 @@ taken.
    * - repair margins of 10% rather than 20% on slew and capacitance
      - 29,545
      - 74.4%
+   * - nets of 300 um and more with up to 9 pins routed on Metal4 to TopMetal1, for the repair's estimate too
+     - 29,507
+     - 74.7%
+   * - the repair of slew, load and fanout planning every net anew (``-pre_placement``) first
+     - 29,567
+     - 74.7%
+   * - cell widths free in every repair (from the floorplan, whose repair changes too)
+     - 29,409
+     - 70.4%
    * - the east column fenced, with its units' named cells as the fence's group (from the floorplan)
      - 33,110
      - 45.5% (100% of the named cells)
 
-In the partition, global placement without its routability mode placed the same 15,737 cells.
+In the partition, global placement without its routability mode placed the same 15,737 cells, and
+free cell widths 15,748.
+
+The flow's ``MATCH_CELL_FOOTPRINT = 0``, which was to free cell widths at placement, had no
+effect: the kit's platform settings, which the flow reads after the project's, set it to 1, and
+every repair of run 85 ran with ``-match_cell_footprint``. The dead setting is gone and the
+comment beside the placement hooks says what holds. Without it the flow rebuilds run 85's layout
+exactly: the partition's placement, routed DEF and slow view and the top's netlist and placement
+come out byte for byte the same.
 
 - Registers. Synthesis that may join or drop registers joins or drops 19 more of the partition's
   3,625 (constant bits of pin and state words, bits of the CCK level registers that equal others,
@@ -504,6 +521,6 @@ carry the units' names, so the units' unnamed logic and the buffers on their net
 and the nets to the western SRAMs take about 3,500 more cells. With the FIFO SRAMs where they are,
 the top's cell count and the column's share trade against each other through the top's placement:
 run 84's top trials that saved 250 to 1,240 cells moved the share to 54% to 65%, and the settings
-that leave the placement alone save at most 55. Closing the count without losing the share needs
+that leave the placement alone save at most 93. Closing the count without losing the share needs
 a change to the FIFO floorplan, which is a change to the plan and takes its review and a whole
 run. No sign-off command ran on these trials.

@@ -1165,13 +1165,13 @@ runs or release bars.
      - :doc:`release_1_4`
    * - 86
      - giresun_rx
-     - trials through placement from run 85's synthesized top, partition views and global placement: SRAM ties within 200 um, repair margins of 10%, the east column fenced, and surveys of register copies, buffer trees and long wires; none taken
+     - trials through placement from run 85's synthesized top, partition views and global placement: SRAM ties within 200 um, repair margins of 10%, long nets on Metal4 to TopMetal1, all nets buffered anew, free cell widths, the east column fenced, and surveys of register copies, buffer trees and long wires; none taken; the flow's dead footprint setting removed, with run 85's layout rebuilt byte for byte
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 29,545 to 33,110 top placed (29,600 repeated)
+     - 29,409 to 33,110 top placed (29,600 repeated)
      - n/a
      - :doc:`release_1_4`
