@@ -136,7 +136,7 @@ $(1)-resize: $(1)-global
 	$$(call orfs_stage,$(1),3_4_place_resized,$$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_RESULTS)/2_floorplan.sdc $$(FLOW)/place_repair.tcl,PLACEMENT,3_4_place_resized.odb)
 
 $(1)-detail: $(1)-resize
-	$$(call orfs_stage,$(1),3_5_place_dp,$$($(1)_RESULTS)/3_4_place_resized.odb $$($(1)_RESULTS)/2_floorplan.sdc $$(FLOW)/detail_repair.tcl $$(FLOW)/place_repair.tcl $$(FLOW)/sram_ties.tcl,PLACEMENT,3_5_place_dp.odb)
+	$$(call orfs_stage,$(1),3_5_place_dp,$$($(1)_RESULTS)/3_4_place_resized.odb $$($(1)_RESULTS)/2_floorplan.sdc $$(FLOW)/detail_repair.tcl $$(FLOW)/place_repair.tcl $$(FLOW)/sram_ties.tcl $$(FLOW)/trees.tcl,PLACEMENT,3_5_place_dp.odb)
 	$$(call orfs,$(1)) do-3_place do-3_place.sdc
 
 $(1)-cts: $(1)-detail

@@ -11,7 +11,7 @@ if {![info exists ::modes_read]} {
 # The SRAMs ask for 0.37 ns of hold at the fast corner, while their read paths have over a
 # nanosecond of setup to spare at the slow one. Each SRAM clock pin moves from its leaf net to the
 # net some buffers nearer the root, so it is clocked earlier and its address and data pins need
-# few hold buffers.
+# few hold buffers. A pin moves only to a net that stays within the kit's fanout limit of 8.
 if {[info exists ::env(SRAM_CLOCK_LEVELS)] && $::env(SRAM_CLOCK_LEVELS) > 0} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -31,7 +31,17 @@ if {[info exists ::env(SRAM_CLOCK_LEVELS)] && $::env(SRAM_CLOCK_LEVELS) > 0} {
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
           break
         }
-        set net [[$driver findITerm A] getNet]
+        set upper [[$driver findITerm A] getNet]
+        set loads [llength [$upper getBTerms]]
+        foreach candidate [$upper getITerms] {
+          if {[$candidate isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads >= 8} {
+          break
+        }
+        set net $upper
       }
       $iterm disconnect
       $iterm connect $net

@@ -39,6 +39,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
 # Up to 8 SRAM pins of one value within 200 um share a tie (67 ties for the 522 pins, against 86
 # within 40 um); a tie's 300 fF limit holds 8 pins and 200 um of wire with room to spare.
 export SRAM_TIE_SPAN_UM = 200
+# Nets of 64 loads or more get fanout trees after the repair (flow/trees.tcl): the resets, the scan
+# enable and the words written into the CCK buffer.
+export FANOUT_TREE_LOADS = 64
+export FANOUT_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # CLOCK TREE
 # Repair after the tree times the shift mode beside the functional one.

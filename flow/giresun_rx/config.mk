@@ -34,6 +34,9 @@ export PDN_TCL = $(FLOW_DIR)/giresun_rx/pdn.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.58
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
+# Nets of 32 loads or more get fanout trees after the repair (flow/trees.tcl).
+export FANOUT_TREE_LOADS = 32
+export FANOUT_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # The repair of slew and capacitance keeps a fifth below the limits, because a drive-1 buffer
 # that the global-route repair left on a FIFO data net came to 422 fF in sign-off's extraction,
 # against the 300 fF limit.
