@@ -293,8 +293,8 @@ taken into the release layout.
    * - R-1
      - The partition's cells sit in one central block with empty corners (``PLACE_DENSITY`` 0.60, with about 45% cell density in the free area), which lengthens the wires to the west pins and raises local power density.
      - low
-     - None kept: a density of 0.46, near the free area's routed utilization, spread the cells over the whole core, but added 9.5% wire at global route and 12.1% routed and lost 21 ps of setup and 10 ps of hold at sign-off. IR drop fell from 1.2 to 0.5 mV, both far under the partition's 1.0% share. 0.60 stayed until release 1.4, whose run 84 raised it to 0.80 with timing-driven placement for fewer placed cells (16,223 to 15,737 with its other changes): the block is tighter, and the partition's IR drop is 0.34 mV (0.03%) on run 85.
-     - run 32 (``runs/partition_density.rst``), sign-off slack, clocks, electrical, routing, antenna, placement, power and ir on the trial; sign-off ir on run 85
+     - None kept: a density of 0.46, near the free area's routed utilization, spread the cells over the whole core, but added 9.5% wire at global route and 12.1% routed and lost 21 ps of setup and 10 ps of hold at sign-off. IR drop fell from 1.2 to 0.5 mV, both far under the partition's 1.0% share. 0.60 stayed until release 1.4, whose run 84 raised it to 0.80 with timing-driven placement for fewer placed cells (16,223 to 15,737 with its other changes): the block is tighter, and the partition's IR drop is 0.38 mV (0.03%) on run 87.
+     - run 32 (``runs/partition_density.rst``), sign-off slack, clocks, electrical, routing, antenna, placement, power and ir on the trial; sign-off ir on run 87
    * - R-2
      - The flat timing's worst slack is +0.043 ns, hold at the fast corner, at ``u_channelizer.branch_q[22]`` SCD.
      - low

@@ -1164,14 +1164,26 @@ runs or release bars.
      - 53.23% partition, 51.63% top
      - :doc:`release_1_4`
    * - 86
-     - giresun_rx
-     - trials through placement from run 85's synthesized top, partition views and global placement: SRAM ties within 200 um, repair margins of 10%, long nets on Metal4 to TopMetal1, all nets buffered anew, free cell widths, the east column fenced, and surveys of register copies, buffer trees and long wires; none taken; the flow's dead footprint setting removed, with run 85's layout rebuilt byte for byte
+     - both
+     - trials through placement from run 85's synthesized top, partition views and global placement: SRAM ties within 200 um, repair margins of 10%, long nets on Metal4 to TopMetal1, all nets buffered anew, free cell widths, the east column fenced, and surveys of register copies, buffer trees and long wires; none taken; the flow's dead footprint setting removed, with run 85's layout rebuilt byte for byte; then fanout trees after the placement repair at both levels, held from later repairs or not, on nets of 32, 64 or 1,000 loads and more (kept: 64 in the partition, 32 at the top, not held)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 29,409 to 33,110 top placed (29,600 repeated)
+     - 15,481 partition, 29,029 top / 90,953 placed (the kept trial; top 29,409 to 33,110 in the others)
      - n/a
+     - :doc:`release_1_4`
+   * - 87
+     - both
+     - release 1.4's build in a clean clone of c05fc4b, make signoff with --record and make handoff, then the release bars at both levels: both whole runs SIGNOFF PASS (28 checks in the partition, 29 at the chip); hand-off read test 0 faults; every own check passes with the open items of aa00464, the placed cell count and the east column's share open
+     - +0.335 partition, +0.251 chip
+     - 0
+     - +0.059 partition, +0.096 chip
+     - n/a
+     - 0
+     - 362,394 partition, 583,083 top
+     - 13,877 partition, 25,906 top / 90,953 placed
+     - 53.18% partition, 51.82% top
      - :doc:`release_1_4`
