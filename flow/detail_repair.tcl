@@ -7,3 +7,7 @@ if {[info exists ::env(FANOUT_TREE_LOADS)]} {
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+
+# The supply pins of the cells that the hooks made join their nets, which the placed level's
+# checks read.
+global_connect
