@@ -599,3 +599,13 @@ ns, now lies 0.008 ns under the flow's 0.054 ns. The chip's setup margin rose to
 (+0.161 ns on run 85), and the flat setup at the kit's revision 0.1.4 is +0.108 ns. The shift
 reset's delay cells on the ``rst_n`` pad's tree fell from 66 to 39. The east column holds 72.4%
 of its units at the routed chip (73.0% at placement), against run 85's 74.1%.
+
+The continuous-integration run on the records commit of run 87 failed in the partition's placed
+checks (``FAIL 3010 supply pins are on no supply net of their kind``): the trees' cells are made
+in the placement stage with their supply pins free, and were joined to the supplies only before
+global routing, so they met the clock tree stage unpowered. ``make signoff`` does not run those
+checks, and the sign-off command's LVS and every later check saw the joined cells. Commit
+3d047b8 joins them at the end of the placement stage. On the partition this leaves the placement
+as it was and the counts at every stage through routing as run 87's (15,481, 16,708, 16,876 and
+16,879), and 51 cells take other places from the clock tree stage on, 212 after global routing.
+Run 87 therefore signs off commit c05fc4b, and the present flow still needs a whole run of its own.
