@@ -609,3 +609,17 @@ checks, and the sign-off command's LVS and every later check saw the joined cell
 as it was and the counts at every stage through routing as run 87's (15,481, 16,708, 16,876 and
 16,879), and 51 cells take other places from the clock tree stage on, 212 after global routing.
 Run 87 therefore signs off commit c05fc4b, and the present flow still needs a whole run of its own.
+
+Run 88 built commit 3d047b8 in a clean clone with ``make signoff`` and was stopped during the
+chip's whole run to land the session's work. The partition signs off as before (SIGNOFF PASS, 28
+checks; setup +0.338 ns, hold +0.060 ns, 13.54 mW) with 15,481 placed cells. The top, synthesized
+from the partition's slightly changed views, drew 25,796 cells and placed 28,667, so the chip
+places 90,591 (100,159 routed with a signal pin), and ``core_clk`` skews 0.593 ns with OCV. But its
+placement put the east column's units elsewhere: 63.7% of their area lies in the column at the
+routed chip, under release 1.3's 69.2%, and the own check ``layout_targets`` fails on it. Every
+other own check passes. The share moves with each draw of the top's netlist and placement, and
+run 88 shows that the present flow does not hold it, so release 1.4 stays untagged and the item
+needs a cause that holds the share, not another draw::
+
+   cells_placed: 90,591 placed, 1 open PASS
+   giresun_rx: 63.7% of the east column's units lie in it (104929 um2, 51750 um2 of it given by their nets), 69.3% of their named cells

@@ -1187,3 +1187,15 @@ runs or release bars.
      - 13,877 partition, 25,906 top / 90,953 placed
      - 53.18% partition, 51.82% top
      - :doc:`release_1_4`
+   * - 88
+     - both
+     - clean clone of 3d047b8, make signoff, stopped during the chip's whole run: partition SIGNOFF PASS (28 checks); own checks all pass but ``layout_targets``, on the east column's 63.7% at the routed chip
+     - +0.338 partition
+     - 0
+     - +0.060 partition
+     - n/a
+     - 0
+     - n/a
+     - 13,877 partition, 25,796 top / 90,591 placed
+     - 53.18% partition, 51.62% top
+     - :doc:`release_1_4`
