@@ -123,7 +123,7 @@ $(1)-grid: $(1)-tapcell
 	$$(call orfs,$(1)) do-2_floorplan do-2_floorplan.sdc
 
 $(1)-stitch: $(1)-grid
-	$$(call orfs_stage,$(1),3_1_place_gp_skip_io,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_DIR)/plan/plan.tcl $$(FLOW)/scan_stitch.tcl $$(FLOW)/scan_common.tcl,PLACEMENT,3_1_place_gp_skip_io.odb)
+	$$(call orfs_stage,$(1),3_1_place_gp_skip_io,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_DIR)/plan/plan.tcl $$(FLOW)/scan_stitch.tcl $$(FLOW)/scan_common.tcl $$(wildcard $$(FLOW)/$(1)/pointer_fences.tcl),PLACEMENT,3_1_place_gp_skip_io.odb)
 
 # Pins and pads were placed with the floorplan, so the stock pin step has nothing to do.
 $(1)-pins: $(1)-stitch

@@ -290,6 +290,15 @@ def plan_chip(level):
                         "instances": rule["instances"], "exclude": rule.get("exclude", []),
                         "fence": rule.get("fence", False)})
 
+    # A pointer fence is placed by the top's placement hook, which finds its members in the netlist
+    # and its rows between the clock trunk's buffers and the partitions' pins.
+    fences = []
+    for rule in level.settings.get("pointer_fence", []):
+        if rule["partition"] not in stack["instances"] or rule["from"] not in ("north", "south"):
+            raise SystemExit(f"pointer fence {rule['name']}: no partition {rule['partition']} or no end {rule['from']}")
+        fences.append({"name": rule["name"], "unit": rule["unit"], "partition": rule["partition"],
+                       "from": rule["from"], "density": rule["density"], "free": rule["free"]})
+
     pads = plan_pads(level, die)
     return {
         "level": level.facts["design"],
@@ -304,6 +313,7 @@ def plan_chip(level):
         "macros": placements,
         "regions": regions,
         "open_rows": open_rows,
+        "pointer_fences": fences,
         "pads": pads,
         "scan": level.settings["scan"],
     }
@@ -378,6 +388,11 @@ def write_tcl(plan, path):
     lines.append("set ::plan_open_rows {}")
     for box in plan.get("open_rows", []):
         lines.append("lappend ::plan_open_rows " + tcl_list(box))
+    if plan.get("pointer_fences"):
+        lines.append("set ::plan_pointer_fences {}")
+        for fence in plan["pointer_fences"]:
+            lines.append("lappend ::plan_pointer_fences " + tcl_list(
+                [fence["name"], fence["unit"], fence["partition"], fence["from"], fence["density"], fence["free"]]))
     lines.append("set ::plan_pads {}")
     for side in plan.get("pads", []):
         lines.append("lappend ::plan_pads " + tcl_list([side["row"], [pad[:2] for pad in side["pads"]]]))

@@ -33,6 +33,8 @@ export PDN_TCL = $(FLOW_DIR)/giresun_rx/pdn.tcl
 # Pads drive the ports, so the placer adds no port buffers.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.58
+# The pointer fences of the plan are made before the scan stitch's first placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/giresun_rx/pointer_fences.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
 # Nets of 32 loads or more get fanout trees after the repair (flow/trees.tcl).
 export FANOUT_TREE_LOADS = 32
