@@ -293,8 +293,8 @@ taken into the release layout.
    * - R-1
      - The partition's cells sit in one central block with empty corners (``PLACE_DENSITY`` 0.60, with about 45% cell density in the free area), which lengthens the wires to the west pins and raises local power density.
      - low
-     - None kept: a density of 0.46, near the free area's routed utilization, spread the cells over the whole core, but added 9.5% wire at global route and 12.1% routed and lost 21 ps of setup and 10 ps of hold at sign-off. IR drop fell from 1.2 to 0.5 mV, both far under the partition's 1.0% share. 0.60 stayed until release 1.4, whose run 84 raised it to 0.80 with timing-driven placement for fewer placed cells (16,223 to 15,737 with its other changes): the block is tighter, and the partition's IR drop is 0.38 mV (0.03%) on run 87.
-     - run 32 (``runs/partition_density.rst``), sign-off slack, clocks, electrical, routing, antenna, placement, power and ir on the trial; sign-off ir on run 87
+     - None kept: a density of 0.46, near the free area's routed utilization, spread the cells over the whole core, but added 9.5% wire at global route and 12.1% routed and lost 21 ps of setup and 10 ps of hold at sign-off. IR drop fell from 1.2 to 0.5 mV, both far under the partition's 1.0% share. 0.60 stayed until release 1.4, whose run 84 raised it to 0.80 with timing-driven placement for fewer placed cells (16,223 to 15,737 with its other changes): the block is tighter, and the partition's IR drop is 0.38 mV (0.03%) on run 90.
+     - run 32 (``runs/partition_density.rst``), sign-off slack, clocks, electrical, routing, antenna, placement, power and ir on the trial; sign-off ir on run 90
    * - R-2
      - The flat timing's worst slack is +0.043 ns, hold at the fast corner, at ``u_channelizer.branch_q[22]`` SCD.
      - low
@@ -313,8 +313,8 @@ taken into the release layout.
    * - R-5
      - The east column holds 70.3% of its units' cell area against our own 80% (76% of their registers, as the check counted before R-6 was fixed): the logic of FIFOs 1 and 2, whose SRAMs are the western ones of their bands, is placed partly in the west column.
      - low
-     - The plan now gives the whole host path to the east column, FIFO read registers included, because their reads are on the 20 ns ``host_clk``, and the SRAM read rule is for ``core_clk`` reads. Fencing each FIFO's read side beside its SRAM pins met 94% but overflowed the 51 um column in global routing until it was widened to 85 um, and then left the top at 52.33% against 52%, so it was not kept. Two more attempts followed (run 35): the east SRAM slots for FIFOs 1 and 2 met 85% at placement but drew FIFO 3 west, and a fence of the column's registers beside a lane of open rows met 100% and routed, but its review found the faults R-6 to R-8. Open.
-     - floorplan target check (``region_east_column``, runs 31 and 35, ``runs/chip_skew_closure.rst``, ``runs/east_column_trials.rst``)
+     - The plan now gives the whole host path to the east column, FIFO read registers included, because their reads are on the 20 ns ``host_clk``, and the SRAM read rule is for ``core_clk`` reads. Fencing each FIFO's read side beside its SRAM pins met 94% but overflowed the 51 um column in global routing until it was widened to 85 um, and then left the top at 52.33% against 52%, so it was not kept. Two more attempts followed (run 35): the east SRAM slots for FIFOs 1 and 2 met 85% at placement but drew FIFO 3 west, and a fence of the column's registers beside a lane of open rows met 100% and routed, but its review found the faults R-6 to R-8. FIFO 1's pointer logic, which the placer put in either column as each top netlist fell, is now fenced in the column beside ``u_demod1`` with the logic that feeds only it, and the column holds 78.4% (run 90). FIFO 2's, fenced the same way, took ``core_clk`` over its skew limit (run 89). Open.
+     - floorplan target check and own check ``layout_targets`` (``region_east_column``, runs 31, 35, 89 and 90, ``runs/chip_skew_closure.rst``, ``runs/east_column_trials.rst``)
    * - R-6
      - The east column's share check counts only cells whose names match the units, and synthesis keeps only register names, so it measures the units' registers (858 cells, 52,271 um2 in run 31) and leaves out about 12,200 um2 of their unnamed logic. With the column's registers fenced it reads 100% on every legal placement, and with FIFO 2's compare logic beside the register file it would still read 100%.
      - medium

@@ -175,6 +175,18 @@ The pinout fixes the data flow from west to east. The core has five regions.
   every cell of the units: a cell that synthesis or repair left without a
   unit's name is shared among the units whose registers its fan-out cone
   reaches, and a tie that holds only SRAM pins goes with its SRAM.
+  FIFOs 1 and 2 have the western SRAMs of their bands, whose address pins lie
+  about 1 mm from the column, and their pointers, levels and synchronizers
+  also reach the router and the register file in the west column. The placer
+  put that logic in either column as each netlist fell, so FIFO 1's is fenced
+  in the column beside ``u_demod1``, from its north end down. The fence holds
+  its registers and clock gates other than the data registers and their gate,
+  with the logic that feeds them and nothing else but the FIFO's SRAM. It
+  takes whole rows of the column and leaves open the rows of the clock trunk's
+  buffers, of the partitions' pins and of the ``host_clk`` mux's region. The
+  write address then runs up to about 2.3 mm to the SRAM. FIFO 2's logic is
+  left free, because fenced as well it took the ``core_clk`` skew over its
+  limit (run 89 trials).
 - The north band holds the FIFO SRAMs of ``u_demod0`` and ``u_demod1`` (R0,
   pins facing south), the SPI slave, the clock monitors and domain reset
   control, and the core reset synchronizer. The host domain's reset

@@ -3,12 +3,12 @@ Release 1.4
 
 Release 1.4 mends two faults of the ``demod`` partition that lose clean packets, and lays out
 both levels afresh from RTL that holds ``ADC_FORMAT``, which release 1.3 added as an ECO on
-release 1.2's routed chip. Its build is run 87, made by ``make signoff THREADS=8
+release 1.2's routed chip. Its build is run 90, made by ``make signoff THREADS=8
 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` and ``make handoff`` from a clean clone of commit
-c05fc4b with ``build/`` empty, and the sign-off command's release bars ran at both levels on that
-build. Runs 71 to 86 are earlier builds and trials, kept below as they were recorded; runs 83 and
-85 were the release's builds until run 87 replaced them with fewer placed cells. Every figure in
-the tables comes from run 87 unless it names another run.
+f062f82 with ``build/`` empty, and the sign-off command's release bars ran at both levels on that
+build. Runs 71 to 89 are earlier builds and trials, kept below as they were recorded; runs 83, 85
+and 87 were the release's builds until run 90 replaced them. Every figure in the tables comes
+from run 90 unless it names another run.
 
 What changed
 ------------
@@ -30,7 +30,10 @@ What changed
 - Each clock mux outside a fence is held beside its own clock's pad (:doc:`clock_mux_regions`).
 - The partition's core fills its frozen die but for one site at the west and east edges.
 - For fewer placed cells the partition is placed by timing at a density of 80% (run 84), and
-  nets of many loads get fanout trees after the placement repair at both levels (run 86).
+  nets of many loads get fanout trees after the placement repair at both levels (run 86), whose
+  cells join their supplies at the end of the placement stage (commit 3d047b8).
+- FIFO 1's pointer logic is fenced in the east column beside ``u_demod1`` (run 89, commit
+  f062f82, :doc:`east_column_trials`).
 - The specification closes thirteen points that a verifier could not settle, and gives the
   detector's whole lock rule.
 
@@ -104,22 +107,20 @@ Runs
 
    * - Step
      - Result
-   * - Both levels from RTL to GDS, the chip sealed and filled, in a clean clone of commit c05fc4b (run 87)
-     - done; the placed counts equal those of the run 86 trial with the same settings (4 x 15,481 + 29,029)
+   * - Both levels from RTL to GDS, the chip sealed and filled, in a clean clone of commit f062f82 (run 90)
+     - done; the partition and the chip's final DEF equal those of run 88 and of the run 89 trial of the committed fence
    * - ``demod``, whole run with ``--record``
-     - SIGNOFF PASS, 28 checks passed; setup +0.335 ns, hold +0.059 ns, 13.53 mW; coverage 99.09% of lines and 97.38% of branches; mutants 26 of 30 and 18 of 20 (``runs/verdicts/demod_run87.txt``)
+     - SIGNOFF PASS, 28 checks passed; setup +0.338 ns, hold +0.060 ns, 13.54 mW; coverage 99.09% of lines and 97.38% of branches; mutants 26 of 30 and 18 of 20 (``runs/verdicts/demod_run90.txt``)
    * - ``giresun_rx``, whole run with ``--record``
-     - SIGNOFF PASS, 29 checks passed, ``levels`` among them; setup +0.251 ns, hold +0.096 ns, 91.88 mW; coverage 99.30% and 97.83%; mutants 26 of 30 and 19 of 20 (``runs/verdicts/giresun_rx_run87.txt``)
-   * - Own checks in ``make signoff`` (commit c05fc4b)
-     - 12 of 13 pass; ``layout_targets`` fails at the chip, on the east column's 72.4% against the 74.1% at which its open item then stood
-   * - Own checks again on the same build, with the open items of commit aa00464
-     - every check passes (13 checks), with the placed cell count and the east column's share reported open at the figures their open items stand at
+     - SIGNOFF PASS, 29 checks passed, ``levels`` among them; setup +0.193 ns, hold +0.095 ns, 91.89 mW; coverage 99.30% and 97.83%; mutants 26 of 30 and 19 of 20 (``runs/verdicts/giresun_rx_run90.txt``)
+   * - Own checks in ``make signoff`` (commit f062f82)
+     - every check passes (13 checks), with the placed cell count and the east column's share reported open
    * - ``make handoff``
-     - 12 timing runs within sign-off's slack (worst setup +0.251 ns, hold +0.059 ns), 0 faults
+     - 12 timing runs within sign-off's slack (worst setup +0.193 ns, hold +0.060 ns), 0 faults
    * - ``demod``, ``--release``
-     - SIGNOFF PASS, 29 checks passed, ``record`` (16 of 16) and ``drc`` among them (``runs/verdicts/demod_release_run87.txt``)
+     - SIGNOFF PASS, 29 checks passed, ``record`` (16 of 16) and ``drc`` among them (``runs/verdicts/demod_release_run90.txt``)
    * - ``giresun_rx``, ``--release``
-     - SIGNOFF PASS, 30 checks passed, ``record`` (17 of 17), ``levels``, ``drc`` and ``lvs`` among them (``runs/verdicts/giresun_rx_release_run87.txt``)
+     - SIGNOFF PASS, 30 checks passed, ``record`` (17 of 17), ``levels``, ``drc`` and ``lvs`` among them (``runs/verdicts/giresun_rx_release_run90.txt``)
 
 Targets
 -------
@@ -129,7 +130,7 @@ Targets
 
    * - Figure
      - Release 1.3 (runs 61 and 67)
-     - Release 1.4 (run 87)
+     - Release 1.4 (run 90)
      - Target
    * - Sign-off
      - SIGNOFF PASS at both levels, whole and with the release bars
@@ -137,19 +138,19 @@ Targets
      - SIGNOFF PASS
    * - Partition's setup and hold at sign-off
      - +0.337 / +0.068 ns
-     - +0.335 / +0.059 ns
+     - +0.338 / +0.060 ns
      - met
    * - Chip's setup and hold at sign-off
      - +0.275 / +0.099 ns
-     - +0.251 / +0.096 ns
+     - +0.193 / +0.095 ns
      - met
    * - Flat setup at the kit's revision 0.1.4 (own check ``kit_revision``)
      - +0.155 ns
-     - +0.108 ns
+     - +0.089 ns (open; +0.108 ns on run 87)
      - at least +0.100 ns
    * - ``core_clk`` skew with 5% OCV, slow corner (own check ``clock_skew``)
      - 0.405 ns
-     - 0.692 ns (0.434 ns plain); SRAM clock pins at most 0.418 ns early
+     - 0.682 ns (0.420 ns plain); SRAM clock pins at most 0.354 ns early
      - at most 0.7 ns; SRAM pins at most 0.5 ns early
    * - Partition's routed utilization
      - 53.36%
@@ -157,40 +158,46 @@ Targets
      - at most 54%
    * - Top's routed utilization
      - 51.85%
-     - 51.82%
+     - 51.63%
      - at most 52%
    * - Synthesized cells, partition / top
      - 13,540 / 25,648
-     - 13,877 / 25,906
+     - 13,877 / 25,766
      - 15,000 / 18,000 (estimates)
    * - Placed cells, all levels
      - 91,445 (release 1.2's layout)
-     - 90,953 (4 x 15,481 + 29,029; 92,548 on run 85, 94,307 on run 83); 100,490 routed with a signal pin (100,777 on run 85)
+     - 90,714 (4 x 15,481 + 28,790; 90,953 on run 87, 92,548 on run 85, 94,307 on run 83); 100,324 routed with a signal pin (100,490 on run 87)
      - about 78,000 (open); no further than release 1.3
    * - East column's units in the column
      - 69.2% (release 1.2's layout)
-     - 72.4% (74.1% on run 85, 74.8% on run 83)
+     - 78.4% (63.7% on run 88, 72.4% on run 87, 74.1% on run 85, 74.8% on run 83)
      - 80% (open); no lower than release 1.3
    * - Power on the ``workload`` run, chip / partition / top's own
      - 90.520 / 13.428 / 36.808 mW
-     - 91.876 / 13.531 / 37.752 mW
+     - 91.890 / 13.535 / 37.750 mW
      - at most 100 / 15.5 / 38 mW
 
 Open items
 ----------
 
-- The placed cell count (``cells_placed``): 90,953 against about 78,000, under release 1.3's
+- The placed cell count (``cells_placed``): 90,714 against about 78,000, under release 1.3's
   91,445. The detector's second sign pair, the mend of the carrier phase, synthesizes to 524 more
   cells in the detector alone (1,598 against 1,074 in a synthesis of that module, 86 of them
   registers) and added about 650 placed cells to each partition (16,223 on run 83). Run 84 won
   486 of them back in each partition (15,737), and run 86's fanout trees 256 more (15,481) and 377
-  at the top, with the changes the sections below give. The item now stands at 90,953, and the
-  own check fails any count above the figure its open item gives.
-- The east column's share (``region_east_column``): 72.4% against our own 80%, over release 1.3's
-  69.2% and under run 85's 74.1%. The top's flow is unchanged but for its fanout trees, which come
-  after its global placement; its netlist and placement are drawn anew with the partition's timing
-  views, and the share moves with them. The item now stands at 72.4%, lowered from run 85's
-  figure because the change that brings the cell count under release 1.3's moved it.
+  at the top, with the changes the sections below give. FIFO 1's pointer fence places 123 more top
+  cells than run 88's draw without it. The item now stands at 90,714, and the own check fails any
+  count above the figure its open item gives.
+- The east column's share (``region_east_column``): 78.4% against our own 80%, over release 1.3's
+  69.2%. FIFO 1's pointer logic is now fenced in the column, and FIFO 2's, fenced the same way,
+  took ``core_clk`` over its skew limit, so it stays free (run 89). The item now stands at the
+  measured 78.36%.
+- Flat setup at the kit's revision 0.1.4 (``kit_revision_setup``): +0.089 ns against our own
+  +0.100 ns, at a partition's CCK correlator (``level2_outcomes`` to the level-3 gate's enable,
+  31 stages). The partition's flow repairs at the flow's copy of the cells only, and commit
+  3d047b8, which joins the fanout trees' cells to their supplies during placement, moved the
+  partition's cells from the clock tree stage on: the same path had +0.108 ns on run 87. No repair
+  at the later revision was tried in the partition.
 
 Outline, utilization and the second build (runs 76 to 81)
 ----------------------------------------------------------
@@ -623,3 +630,32 @@ needs a cause that holds the share, not another draw::
 
    cells_placed: 90,591 placed, 1 open PASS
    giresun_rx: 63.7% of the east column's units lie in it (104929 um2, 51750 um2 of it given by their nets), 69.3% of their named cells
+
+Run 89 traced the east column's share to FIFO 1's pointer logic. Its SRAM is the western one of
+the north band, and the logic also reaches the router and the register file in the west column,
+so each draw of the top put it in one column or the other. Its trials and the plan's review are
+in :doc:`east_column_trials`. Commit f062f82 fences that logic, with the logic that feeds only it,
+in whole rows of the east column beside ``u_demod1``, leaving open the rows of the clock trunk's
+buffers, the partitions' pins and the ``host_clk`` mux's region.
+
+Run 90 built commit f062f82 in a clean clone. The partition and the top's synthesized netlist are
+those of run 88, and the chip's final DEF is that of the run 89 trial of the committed fence. The
+chip places 90,714 cells (4 x 15,481 + 28,790), 123 top cells more than run 88 and 239 fewer than
+run 87, and 78.4% of the east column's units lie in the column (79.9% at placement). Both levels
+sign off, whole and with the release bars, and every own check passes::
+
+   layout_targets: giresun_rx: 78.4% of the east column's units lie in it (107787 um2, 54663 um2 of it given by their nets), 85.3% of their named cells
+   cells_placed: 90,714 placed, 1 open PASS
+     routed: 4 x 16,879 + 32,808 = 100,324 cells with a signal pin (clock tree, hold cells and antenna diodes included, fill and decap left out)
+   clock_skew: giresun_rx, corners slow fast, worst skew adc_clk 0.035, core_clk 0.420, host_clk 0.058, scan_clk 0.420, spi_clk 0.017, worst insertion top 3.162, partition 3.161 ns PASS
+   kit_revision: worst slack 0.034 ns at revision 0.1.4 (hold, flat fast func), 0.060 ns at 0.1.3, 24 level, corner and mode runs PASS
+     0.1.4 flat slow func worst setup +0.089 ns from u_demod2/u_front.u_cck.level2_outcomes[26]$_DFF_PN0_/Q (clock 3.572) to u_demod2/u_front.u_cck.u_level3_gate.u_cell/GATE (clock 2.416), 31 stages
+   partition_excess: excess of flat insertion over the view's, mean of the instances: slow +0.059 ns, fast +0.050 ns PASS
+
+``core_clk`` skews 0.682 ns with OCV, 0.018 ns inside its limit and over the plan's aim of 0.63 ns
+(0.593 ns on run 88). The fence keeps out the cells of no group that later steps place at its
+members, such as the clock gates' delay cells and the leaves' buffers, and the legalizer moves
+them to its edges. The chip's setup margin is +0.193 ns, set by ``spi_miso`` in ``shift`` at the
+slow corner (+0.251 ns on run 87). The flat setup at the kit's revision 0.1.4
+is +0.089 ns, in the partition, against our own +0.100 ns. The partition is run 88's, and run 88
+had the same figure, which its record did not give. The item is open.

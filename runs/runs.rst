@@ -28,7 +28,7 @@ Run 47 timed the bench. Runs 49 and 50 are release 1.1's build and release bars.
 trace the tie-shared placement, meet ``shift`` removal on the reset side, prove the comparison
 enables given their causes and build release 1.2's design, each with the figures that it names,
 and runs 56 and 57 are release 1.2's build and release bars. Runs 63 to 65 give the chip ECO's own figures where they say so, runs 68
-and 69 the placed partition's slack and its routed utilization, the trials of runs 82, 84 and 86 each with the
+and 69 the placed partition's slack and its routed utilization, the trials of runs 82, 84, 86 and 89 each with the
 figures that they name, and the other runs from 58 on the figures of the sign-off command's whole
 runs or release bars.
 
@@ -1198,4 +1198,28 @@ runs or release bars.
      - n/a
      - 13,877 partition, 25,796 top / 90,591 placed
      - 53.18% partition, 51.62% top
+     - :doc:`release_1_4`
+   * - 89
+     - giresun_rx
+     - trials from run 88's synthesized top, partition views and floorplan, each through the ECO in a build of its own: FIFO pointer fences in the east column (registers alone, with the logic that feeds only them, rows of the clock trunk and the partitions' pins left open, FIFO 1 alone or FIFOs 1 and 2); the east column's share from 74.1% to 85.2% against run 88's 63.7%, and the kept rule 78.4% with every own check passing, where FIFOs 1 and 2 fail the skew and kit revision checks (:doc:`east_column_trials`)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,796 top / 28,690 to 30,012 top placed (28,790 with the kept rule)
+     - n/a
+     - :doc:`release_1_4`
+   * - 90
+     - both
+     - release 1.4's build in a clean clone of f062f82, make signoff with --record and make handoff, then the release bars at both levels: both whole runs SIGNOFF PASS (28 checks in the partition, 29 at the chip); release bars SIGNOFF PASS at both levels (29 and 30 checks; record 16 of 16 and 17 of 17); hand-off read test 0 faults; every own check passes; east column 78.4%
+     - +0.338 partition, +0.193 chip
+     - 0
+     - +0.060 partition, +0.095 chip
+     - n/a
+     - 0
+     - 362,394 partition, 579,563 top
+     - 13,877 partition, 25,766 top / 90,714 placed
+     - 53.18% partition, 51.63% top
      - :doc:`release_1_4`
