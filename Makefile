@@ -144,7 +144,7 @@ $(1)-cts: $(1)-detail
 	$$(call orfs,$(1)) do-4_cts
 
 $(1)-groute: $(1)-cts
-	$$(call orfs_stage,$(1),5_1_grt,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(FLOW)/fastroute.tcl $$(wildcard $$(FLOW)/$(1)/antennas.tcl $$(FLOW)/$(1)/port_buffers.tcl),ROUTING,5_1_grt.odb 5_1_grt.sdc)
+	$$(call orfs_stage,$(1),5_1_grt,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$(FLOW)/fastroute.tcl $$(FLOW)/antennas.tcl $$(wildcard $$(FLOW)/$(1)/port_buffers.tcl),ROUTING,5_1_grt.odb 5_1_grt.sdc)
 
 $(1)-droute: $(1)-groute
 	$$(call orfs_stage,$(1),5_2_route,$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt.sdc,ROUTING,5_2_route.odb)

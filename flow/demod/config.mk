@@ -53,4 +53,7 @@ export LEVEL_SHIFT_SDC = $(REPO_DIR)/constraints/demod_shift.sdc
 export SRAM_CLOCK_LEVELS = 1
 
 # ROUTING
+# The ports' buffers are held, and the SRAMs' pins get antenna diodes (flow/antennas.tcl), before
+# global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/demod/port_buffers.tcl
+export ANTENNA_BLOCKS = $(SRAM)

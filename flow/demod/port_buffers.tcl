@@ -16,3 +16,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $buffer setDoNotTouch 1
   }
 }
+
+# ANTENNAS
+source $::env(FLOW_DIR)/antennas.tcl

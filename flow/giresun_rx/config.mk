@@ -65,7 +65,8 @@ export PARTITION_CLOCK_EXCESS = 0.054
 export LEVEL_SHIFT_SDC = $(REPO_DIR)/constraints/giresun_rx_shift.sdc
 
 # ROUTING
-# The partitions' pins get antenna diodes before global routing, since their abstract has no
-# antenna values.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/giresun_rx/antennas.tcl
+# The pins of the partitions and of the FIFOs' SRAMs get antenna diodes before global routing
+# (flow/antennas.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export ANTENNA_BLOCKS = demod $(SRAM)
 export ADDITIONAL_GDS += $(PARTITION_VIEWS)/../final/demod.gds
