@@ -7,6 +7,16 @@
 # between them. The other ties go with their nets. The shared nets are set dont_touch, since the
 # later timing repairs would otherwise give every pin its own tie again.
 #
+# Pins that share a tie are joined at the SRAM's edge, often on Metal2 from pin to pin, before the
+# tie or a diode joins them. The kit's antenna rules then count the SRAM's own wire behind every pin
+# of the group against a gate that one pin reaches: eight tied address and BIST address pins read
+# 345 against 200 (run 91), and a group of three whose own metal summed to 223 times one pin's gate
+# area read 213 in the router's check (run 92 trial). So a group also ends before the metal that
+# the SRAM's view gives its pins (ANTENNAPARTIALMETALAREA), summed, exceeds 100 times the smallest
+# gate area among them (ANTENNAGATEAREA), half the rule's limit, which leaves the other half to
+# the route: an address pin (8.8 to 17.0 um2 on 0.2 um2) keeps a tie of its own, five data pins
+# (2.9 to 4.1 um2) share one, and eight byte-mask pins (0.7 to 1.8 um2) still do.
+#
 # Global placement also spreads the ties, and at the top legalization then dropped them into the
 # columns, up to 1.4 mm from their pins, where 470 of their nets crowded the north band and the
 # east column. Each kept tie goes beside its group's pins, just outside the SRAM's halo, before
@@ -16,12 +26,37 @@ source $::env(PLAN_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tie_fanout 8
+set tie_ratio 100.0
 # The span is 40 um unless the level sets SRAM_TIE_SPAN_UM.
 set tie_span [expr {([info exists ::env(SRAM_TIE_SPAN_UM)] ? $::env(SRAM_TIE_SPAN_UM) : 40) * $dbu}]
 foreach macro $::plan_macros {
   lassign $macro name x y orientation halo
   set ::sram_halo([string map {\\ {}} $name]) [expr {round([lindex $halo 1] * $dbu)}]
 }
+
+# The metal and gate area of each SRAM pin's own wire, from the SRAM's LEF.
+set sram_lef ""
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[file tail $lef] eq "$::env(SRAM).lef"} {
+    set sram_lef $lef
+  }
+}
+if {$sram_lef eq ""} {
+  error "SRAM ties: no LEF of $::env(SRAM) in ADDITIONAL_LEFS"
+}
+set lef_file [open $sram_lef]
+set pin_name ""
+foreach line [split [read $lef_file] "\n"] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin_name $name
+    set pin_metal($name) 0.0
+  } elseif {$pin_name ne "" && [regexp {^\s*ANTENNAPARTIALMETALAREA\s+(\S+)} $line -> area]} {
+    set pin_metal($pin_name) [expr {$pin_metal($pin_name) + $area}]
+  } elseif {$pin_name ne "" && [regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+    set pin_gate($pin_name) [expr {[info exists pin_gate($pin_name)] ? min($area, $pin_gate($pin_name)) : $area}]
+  }
+}
+close $lef_file
 
 # Each tie whose only load is one SRAM pin, listed under the SRAM and the tie's cell.
 set found 0
@@ -65,16 +100,29 @@ foreach key [lsort [array names pins]] {
   set sram [$block findInst [lindex [split $key ,] 0]]
   set box [$sram getBBox]
   set halo $::sram_halo([string map {\\ {}} [$sram getName]])
-  # Groups along the edge: a new group starts at the fanout limit or past the span.
+  # Groups along the edge: a new group starts at the fanout limit, past the span, or where the
+  # pins' own metal would exceed tie_ratio times the group's smallest gate area.
   set groups {}
   set group {}
+  set group_metal 0.0
+  set group_gate 0.0
   foreach pin [lsort -integer -index 0 $pins($key)] {
-    if {[llength $group] == $tie_fanout
-        || ([llength $group] > 0 && [lindex $pin 0] - [lindex $group 0 0] > $tie_span)} {
+    set pin_name [[[lindex $pin 4] getMTerm] getName]
+    if {![info exists pin_gate($pin_name)] || $pin_gate($pin_name) <= 0.0} {
+      error "SRAM ties: no antenna gate area for pin $pin_name in $sram_lef"
+    }
+    set metal [expr {$group_metal + $pin_metal($pin_name)}]
+    set gate [expr {[llength $group] ? min($group_gate, $pin_gate($pin_name)) : $pin_gate($pin_name)}]
+    if {[llength $group] > 0 && ([llength $group] == $tie_fanout || [lindex $pin 0] - [lindex $group 0 0] > $tie_span
+                                 || $metal > $tie_ratio * $gate)} {
       lappend groups $group
       set group {}
+      set metal $pin_metal($pin_name)
+      set gate $pin_gate($pin_name)
     }
     lappend group $pin
+    set group_metal $metal
+    set group_gate $gate
   }
   lappend groups $group
   foreach group $groups {
