@@ -63,8 +63,12 @@ reason = "output pads driving the 10 pF board load, which their Liberty limits d
 # The kit's extra rules run flat, one deck a core, and held the partition's drc check for 32
 # minutes at 1 mm2. The chip is 9.8 mm2 and filled on every layer, so they are left out as at a
 # release. The partition, whose cells and flow the chip shares, is checked with them.
+# The kit's rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of 50 um)
+# runs in the chip's own deck, since the kit's deck passes two such lines 2.0 um apart over the
+# whole width of the core; the partition draws no TopMetal2.
 [decks]
 extra_rules = false
+own = ["signoff/decks/topmetal2_wide_space.drc"]
 
 # CORNERS
 # The pads' own Liberty joins each corner at the core supply of that corner.

@@ -50,11 +50,17 @@ if {!$clear} {
 puts "TopMetal1 straps at offset [format %.2f $offset] um"
 
 # TOP GRID
-# A TopMetal1 and TopMetal2 core ring, fed by the supply pads, within the 18 um between the core
-# and the pads. Metal1 rails and TopMetal1 straps serve the top's own regions; the TopMetal2 straps
-# cross the whole die and join each partition's TopMetal1 pins.
+# A TopMetal1 and TopMetal2 core ring, fed by the supply pads, within the 18 to 20 um between the
+# core and the pads. Metal1 rails and TopMetal1 straps serve the top's own regions; the TopMetal2
+# straps cross the whole die and join each partition's TopMetal1 pins. The ring's TopMetal2 sides
+# run the width of the core side by side, and the kit's rule TM2.bR asks 5.0 um between TopMetal2
+# lines over a run of 50 um where one of them is wider than 5.0 um. Two 6.0 um lines 5.0 um apart
+# don't fit in the 18.7 um north of the core, so the TopMetal2 sides are 5.0 um wide and 5.0 um
+# apart (17.5 um with the core offset); the TopMetal1 sides, where no such rule applies, stay
+# 6.0 um wide and 2.0 um apart.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 6.0 -spacings 2.0 -core_offsets 2.5 -connect_to_pads
+add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths {6.0 5.0} -spacings {2.0 5.0} -core_offsets 2.5 \
+  -connect_to_pads
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -pitch $pitch -offset $offset -spacing 6.0 -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 18.9 -spacing 6.0 -extend_to_core_ring
