@@ -23,7 +23,7 @@ OWN_TIMER ?= $(PNR_EXE)
 OWN_TIMEOUT ?= 3600
 
 OWN_CHECKS = flat_timing clock_skew kit_revision reset_xcheck reset_xcheck_demod clock_stop scan_shift \
-  scan_shift_demod trigger_stages layout_targets layout_targets_demod cells_placed partition_excess
+  scan_shift_demod trigger_stages layout_targets layout_targets_demod cells_placed partition_excess kit_antennas
 
 # Each timing corner reads the extraction of its own corner that the hand-off carries, and the
 # Liberty that sign-off reads: the flow's copy of the standard cells, and the kit's SRAM and pads.
@@ -64,6 +64,14 @@ own_cells_placed = $(PYTHON) scripts/cells_placed.py --partition-report $(demod_
 # the flat check measures on the same build.
 own_partition_excess = $(PYTHON) scripts/partition_excess.py $(own_levels) --corners $(OWN_CORNERS) --modes func \
   --views $(VIEWS) --setting $(ECO_PARTITION_EXCESS) --work $(OWN_CHECKS_DIR)/partition_excess
+# The kit's antenna rules with a driver or diode counted only from the metal that joins it, on the
+# partition's GDS and on the chip's sealed GDS, which holds the partitions and SRAMs. Fill, added
+# after, is on the kit's filler datatypes, which the rules don't read, and slows the chip's run
+# (19 minutes without it).
+OWN_PARTITION_GDS ?= $(DEMOD_FINAL).gds
+OWN_TOP_GDS ?= $(CHIP_SEALED)
+own_kit_antennas = $(PYTHON) scripts/kit_antennas.py --gds demod=$(OWN_PARTITION_GDS) giresun_rx=$(OWN_TOP_GDS) \
+  --timeout $(OWN_TIMEOUT) --work $(OWN_CHECKS_DIR)/kit_antennas
 own_layout_targets_demod = $(PYTHON) scripts/layout_targets.py demod --def $(OWN_PARTITION_DEF) \
   --lef $(TECH_LEF) $(DEMOD_LEFS)
 
@@ -81,6 +89,8 @@ own-checks: $(CHIP_FINAL)
 own-check-flat_timing own-check-clock_skew own-check-kit_revision own-check-partition_excess: handoff-spef demod-views
 
 own-check-cells_placed: demod-report giresun_rx-report
+
+own-check-kit_antennas: demod-final giresun_rx-seal
 
 # A check that does not end with its own verdict line has failed to run.
 own-check-%:

@@ -1,11 +1,12 @@
 # TESTS AND CI
-# make ci is the test command: model tests, the unit testbenches, the sign-off command's function
-# checks with coverage and mutants, the partition's flow through global placement with its
-# equivalence proof, the early checks of both levels, and the floorplan and scan targets.
+# make ci is the test command: model tests, the unit testbenches, the own layout checks on their
+# fixtures, the sign-off command's function checks with coverage and mutants, the partition's flow
+# through global placement with its equivalence proof, the early checks of both levels, and the
+# floorplan and scan targets.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-test unit-test function-check
-ci: model-test unit-test function-check ci-flow early-demod early-giresun_rx targets
+.PHONY: ci model-test unit-test deck-test function-check
+ci: model-test unit-test deck-test function-check ci-flow early-demod early-giresun_rx targets
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -18,6 +19,11 @@ UNIT_TESTS = channelizer demod_front demod_back router record_path top_smoke
 
 unit-test:
 	status=0; for test in $(UNIT_TESTS); do tests/$$test/run.sh || status=1; done; exit $$status
+
+# The chip's own TopMetal2 deck and the own check kit_antennas, each on small layouts that it must
+# flag and others that it must pass.
+deck-test:
+	tests/decks/run.sh
 
 # Mutants joined with the first landing whose bench passed, and coverage at RTL freeze. Both
 # levels run the chip's bench, so the partition's configuration is held to the lock and its

@@ -371,6 +371,23 @@ def east_logic_west(options, folder):
             column_command(options, folder, "good"))
 
 
+def antenna_fixtures(folder):
+    """The layout fixtures of tests/decks, written by KLayout into the case's folder."""
+    subprocess.run(["klayout", "-b", "-r", str(REPO / "tests" / "decks" / "fixtures.py"), "-rd", f"out={folder}"],
+                   check=True, capture_output=True)
+    return folder
+
+
+def antenna_diode_late(options, folder):
+    """A gate with 100 um of Metal2 whose diode only Metal3 joins: the kit's plain deck passes it."""
+    fixtures = antenna_fixtures(folder)
+    return ([SCRIPTS / "kit_antennas.py", "--gds", f"fixture={fixtures / 'antenna_diode_metal3.gds'}",
+             "--work", folder / "bad"],
+            r"fixture: Ant.b_Metal2 at \S+ \S+ ratio 30\d\.\d against 200",
+            [SCRIPTS / "kit_antennas.py", "--gds", f"fixture={fixtures / 'antenna_diode_metal1.gds'}",
+             "--work", folder / "good"])
+
+
 def missing_netlist(options, folder):
     """A netlist that is not there."""
     return ([SCRIPTS / "trigger_stages.py", "--netlist", folder / "none.v"], r"could not run.*missing")
@@ -400,6 +417,7 @@ CASES = {
     "pad_out_of_row": pad_out_of_row,
     "utilization_over": utilization_over,
     "east_logic_west": east_logic_west,
+    "antenna_diode_late": antenna_diode_late,
     "missing_netlist": missing_netlist,
 }
 
