@@ -158,10 +158,20 @@ foreach fence $::plan_pointer_fences {
     set y [expr {[$core yMin] + $first_row * $row_height}]
     set step $row_height
   }
+  # Where the free rows beside the partition run out first, the fence takes them all, as long as
+  # its members then fill them no denser than the top places its cells (PLACE_DENSITY).
   set rows {}
   set taken 0
   while {$taken * $row_height < $need} {
     set next [expr {$y + $step}]
+    if {$next < [$partition_box yMin] || $next > [$partition_box yMax]} {
+      set filled [expr {$taken ? $area / ($taken * $row_height * double($x1 - $x0)) : 1.0}]
+      if {$filled > $::env(PLACE_DENSITY)} {
+        error "pointer fence $name: the column beside $partition has no room for [format %.0f [expr {$area / $dbu / $dbu}]] um2"
+      }
+      set density $filled
+      break
+    }
     set low [expr {min($y, $next)}]
     set high [expr {max($y, $next)}]
     set blocked 0
@@ -173,9 +183,6 @@ foreach fence $::plan_pointer_fences {
     if {!$blocked} {
       lappend rows [list $low $high]
       incr taken
-    }
-    if {$next < [$partition_box yMin] || $next > [$partition_box yMax]} {
-      error "pointer fence $name: the column beside $partition has no room for [format %.0f [expr {$area / $dbu / $dbu}]] um2"
     }
     set y $next
   }
@@ -197,7 +204,7 @@ foreach fence $::plan_pointer_fences {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "Pointer fence %s: %d cells (%d named, %d feeding only them), %.0f um2 at %.2f in %d rows" \
+  puts [format "Pointer fence %s: %d cells (%d named, %d feeding only them), %.0f um2 at %.3f in %d rows" \
     $name [llength $members] $named [expr {[llength $members] - $named}] [expr {$area / $dbu / $dbu}] $density $taken]
   foreach box $boxes {
     puts [format "  rows %.2f to %.2f um" [expr {double([lindex $box 0]) / $dbu}] [expr {double([lindex $box 1]) / $dbu}]]
