@@ -223,18 +223,22 @@ proc ::balance_routed_clocks {} {
   # SHIFT
   # In shift each clock mux passes the core_clk tree into its own tree. A muxed tree whose registers
   # would still come before the core_clk branches, after the host leaves' delays, is delayed at the
-  # mux's test input.
+  # mux's test input, held like the branches above within the worst setup slack, in shift, of the
+  # cells behind the mux: the SPI slave's falling-edge register that launches spi_miso in shift has
+  # half the scan period, the pad and its 10 ns budget, and a chain of 0.13 ns left it 0.05 ns
+  # short (run 92 trial).
   set_mode shift
   set shift_branches {}
   foreach mux [$block getInsts] {
     if {![string match *_clock_mux.u_cell [$mux getName]]} {
       continue
     }
-    set mean [::mean_arrival [::tap_registers [[$mux findITerm X] getNet]]]
+    set net [[$mux findITerm X] getNet]
+    set mean [::mean_arrival [::tap_registers $net]]
     if {[$mux getName] eq "u_host_clock_mux.u_cell"} {
       set mean [expr {$mean + $host_target - $host_before}]
     }
-    lappend shift_branches [list [$mux findITerm A1] "[string map {. _} [$mux getName]]_test" $mean]
+    lappend shift_branches [list [$mux findITerm A1] "[string map {. _} [$mux getName]]_test" $mean [::launch_slack $net]]
   }
   set_mode func
 
