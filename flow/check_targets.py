@@ -599,8 +599,9 @@ def unit_shares(design, masters, regions):
     cells, macros and partitions that its fan-out cone reaches through other unnamed cells, in
     proportion to how many of them belong to each. Where that cone reaches only ports and pads the
     fan-in cone is used instead, and a cell with no output (an antenna diode) takes the cone of its
-    net. Ties are given by their loads too, and a tie that holds only macro pins goes with the
-    macro."""
+    net. Ties are given by their loads too. A tie that holds only macro pins, and the antenna
+    diodes that the flow puts beside a macro's or partition's input pins, go with the block, which
+    no region counts: the diodes stand beside the block's pins and serve them, as such a tie does."""
     components = design["components"]
 
     def pins_of(name):
@@ -609,11 +610,16 @@ def unit_shares(design, masters, regions):
     def kind_of(name):
         return masters[components[name][0]]["class"]
 
-    # A tie that holds only macro pins goes with the macro, which no region counts.
+    # Ties and diodes that go with a block.
     macro_ties = set()
     for net, ends in design["nets"].items():
+        diodes = [inst for inst, _ in ends if inst in components and kind_of(inst).startswith("CORE ANTENNACELL")]
+        block_inputs = [inst for inst, pin in ends if inst in components and kind_of(inst).startswith("BLOCK")
+                        and pins_of(inst).get(pin) == "INPUT"]
+        if block_inputs:
+            macro_ties.update(diodes)
         ties = [inst for inst, _ in ends if inst in components and components[inst][0] in TIE_CELLS]
-        others = [inst for inst, _ in ends if inst in components and inst not in ties]
+        others = [inst for inst, _ in ends if inst in components and inst not in ties and inst not in diodes]
         if ties and others and all(kind_of(inst).startswith("BLOCK") for inst in others):
             macro_ties.update(ties)
 
