@@ -47,6 +47,10 @@ export FANOUT_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # CLOCK TREE
 # Repair after the tree times the shift mode beside the functional one.
 export LEVEL_SHIFT_SDC = $(REPO_DIR)/constraints/demod_shift.sdc
+# A root buffer, where the tree takes one, drives the first branches, which may stand 0.5 mm
+# apart, so it is the strongest buffer of the tree's family: on one placement a root of drive 4
+# left the tree at 1.28 to 1.47 ns and one of drive 16 at 1.07 to 1.32 ns (run 92 trials).
+export CTS_ARGS = -max_skew 0.2 -sink_clustering_size 8 -root_buf sg13g2_buf_16
 # One buffer up: the flat check allows an SRAM clock pin 0.5 ns before the registers' mean, and
 # four buffers up (run 80) put the pins 0.65 to 0.75 ns early. One, two and four buffers up left
 # 231, 226 and 173 hold buffers, against 246 with none (run 82 trials).
