@@ -25,8 +25,13 @@ set partition_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $pa
 # Once routed, the top's leaf trees arrive about 0.12 ns earlier than the placement estimate gives
 # (2.990 against 3.107 ns at the slow corner in run 27, 0.113 ns in run 24), while the partitions'
 # insertion comes from their extracted views. The top's registers are therefore aimed that much
-# after the partitions' registers.
-set leaf_estimate_excess 0.12
+# after the partitions' registers, and 0.06 ns more: the routed balance can't delay a branch whose
+# registers launch paths near the repair's margin (routed_clock.tcl), and aimed at the partitions'
+# mean a channelizer tap so held stayed 0.23 ns early and took core_clk to 0.728 ns of skew with
+# OCV. Aimed 0.06 ns later, the offset at which the partitions' former excess of 0.054 ns had
+# aimed them, the held branches came within 0.17 ns of the routed target and the skew read
+# 0.679 ns (run 92 trials).
+set leaf_estimate_excess 0.18
 set target [expr {$partition_mean + $leaf_estimate_excess}]
 
 # The trunk's own taps, apart from the cells that this script adds beside them.

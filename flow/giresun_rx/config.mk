@@ -56,10 +56,11 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 # The partition's views are written from its extraction at unit capacitance, while sign-off and
 # the flat check take each corner's own, so the flat insertion from a partition's core_clk pin to
 # the mean of its flip-flops exceeds the slow view's latest sink by this much (make
-# partition-excess, mean of the four instances: 1.223 to 1.224 ns against 1.169 to 1.170 ns on
-# the run 82 trial that used it). The balance after the tree and the ECO's both add it to the
-# view's insertion.
-export PARTITION_CLOCK_EXCESS = 0.054
+# partition-excess, mean of the four instances: 1.223 to 1.227 ns against 1.230 to 1.233 ns on
+# the run 92 trial that took the partition's tree with its root buffer of drive 16, where
+# 0.054 ns had held since the run 82 trial). The balance after the tree and the ECO's both add it
+# to the view's insertion.
+export PARTITION_CLOCK_EXCESS = -0.006
 # Repair after the tree times the shift mode beside the functional one, since in shift the
 # muxed trees hang below the core_clk tree.
 export LEVEL_SHIFT_SDC = $(REPO_DIR)/constraints/giresun_rx_shift.sdc
