@@ -313,7 +313,7 @@ taken into the release layout.
    * - R-5
      - The east column holds 70.3% of its units' cell area against our own 80% (76% of their registers, as the check counted before R-6 was fixed): the logic of FIFOs 1 and 2, whose SRAMs are the western ones of their bands, is placed partly in the west column.
      - low
-     - The plan now gives the whole host path to the east column, FIFO read registers included, because their reads are on the 20 ns ``host_clk``, and the SRAM read rule is for ``core_clk`` reads. Fencing each FIFO's read side beside its SRAM pins met 94% but overflowed the 51 um column in global routing until it was widened to 85 um, and then left the top at 52.33% against 52%, so it was not kept. Two more attempts followed (run 35): the east SRAM slots for FIFOs 1 and 2 met 85% at placement but drew FIFO 3 west, and a fence of the column's registers beside a lane of open rows met 100% and routed, but its review found the faults R-6 to R-8. FIFO 1's pointer logic, which the placer put in either column as each top netlist fell, is now fenced in the column beside ``u_demod1`` with the logic that feeds only it, and the column holds 78.4% (run 90). FIFO 2's, fenced the same way, took ``core_clk`` over its skew limit (run 89). Open.
+     - The plan now gives the whole host path to the east column, FIFO read registers included, because their reads are on the 20 ns ``host_clk``, and the SRAM read rule is for ``core_clk`` reads. Fencing each FIFO's read side beside its SRAM pins met 94% but overflowed the 51 um column in global routing until it was widened to 85 um, and then left the top at 52.33% against 52%, so it was not kept. Two more attempts followed (run 35): the east SRAM slots for FIFOs 1 and 2 met 85% at placement but drew FIFO 3 west, and a fence of the column's registers beside a lane of open rows met 100% and routed, but its review found the faults R-6 to R-8. FIFO 1's pointer logic, which the placer put in either column as each top netlist fell, is now fenced in the column beside ``u_demod1`` with the logic that feeds only it, and the column held 78.4% (run 90). FIFO 2's, fenced the same way, took ``core_clk`` over its skew limit (run 89). Release 1.4.1's new top netlist drew FIFO 2's free logic out of the column, which holds 72.87% (run 93). Open.
      - floorplan target check and own check ``layout_targets`` (``region_east_column``, runs 31, 35, 89 and 90, ``runs/chip_skew_closure.rst``, ``runs/east_column_trials.rst``)
    * - R-6
      - The east column's share check counts only cells whose names match the units, and synthesis keeps only register names, so it measures the units' registers (858 cells, 52,271 um2 in run 31) and leaves out about 12,200 um2 of their unnamed logic. With the column's registers fenced it reads 100% on every legal placement, and with FIFO 2's compare logic beside the register file it would still read 100%.

@@ -204,12 +204,16 @@ The pinout fixes the data flow from west to east. The core has five regions.
 
 Each I/O row starts 140 um inside the die edge (70 um bond pad and 70 um
 seal-ring offset) and the pads are 180 um deep. The core ring stands 2.5 um
-from the core, as two 6 um rings 2 um apart, and leaves 1.5 um to the pads, so
-it takes 18 um and the core sits at least 338 um inside each die edge (340 um up
-to release 1.4, with the ring 4.5 um from the core). On the rows' grid the core
-stands 338.40 um from the west edge, 338.12 um from the east, 340.20 um from the
-south and 338.72 um from the north, so the ring's outer edge is 1.6 to 3.7 um
-from the pad rows (run 80).
+from the core. Its TopMetal1 sides (west and east) are two 6 um lines 2 um
+apart, 16.5 um with the offset. Its TopMetal2 sides (south and north) run the
+core's width side by side, where the kit's rule TM2.bR asks 5 um beside a line
+wider than 5 um, so they are two 5 um lines 5 um apart, 17.5 um with the
+offset. The ring takes at most 18 um and the core sits at least 338 um inside
+each die edge (340 um up to release 1.4, with the ring 4.5 um from the core).
+On the rows' grid the core stands 338.40 um from the west edge, 338.12 um from
+the east, 340.20 um from the south and 338.72 um from the north (run 80), so
+the ring's outer edge is 1.6 to 1.9 um from the west and east pad rows, 2.7 um
+from the south row and 1.2 um from the north one.
 
 Partitions route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps
 (which also cross the SRAMs' Metal4 supply pins) and TopMetal1 straps over the
@@ -340,6 +344,9 @@ Routed balance
   max clock tree arc; its min arc is the SRAM clock pins, which come early on
   purpose) and the excess that the flat check measures over that at the slow
   corner, which the balance after the tree and the ECO's balance both add. The
+  balance after the tree aims the top's registers 0.18 ns after that (the
+  drift that routing gives the top's leaves, and a lead for the branches that
+  the routed balance must hold by their launch slack). The
   slow corner scales the extraction's capacitance by 1.12, from which the view
   is not written. The fast corner is not balanced separately, since its spreads
   are about half the slow ones.

@@ -30,7 +30,8 @@ enables given their causes and build release 1.2's design, each with the figures
 and runs 56 and 57 are release 1.2's build and release bars. Runs 63 to 65 give the chip ECO's own figures where they say so, runs 68
 and 69 the placed partition's slack and its routed utilization, the trials of runs 82, 84, 86 and 89 each with the
 figures that they name, and the other runs from 58 on the figures of the sign-off command's whole
-runs or release bars.
+runs or release bars. Run 91 rebuilt release 1.4 to measure the faults that release 1.4.1 mends,
+and its and run 92's figures are those that they name.
 
 .. list-table::
    :header-rows: 1
@@ -1223,3 +1224,39 @@ runs or release bars.
      - 13,877 partition, 25,766 top / 90,714 placed
      - 53.18% partition, 51.63% top
      - :doc:`release_1_4`
+   * - 91
+     - both
+     - rebuild of release 1.4 (commit e62f7d2) in a clean clone, through the chip's sealed GDS: the strict antenna deck gives 12 markers at each level, at the partition's state RAM (345 on Metal2, 354 from Metal3 up, against 200); the chip's own TopMetal2 deck marks the ring's two TopMetal2 gaps (rule TM2.bR), which the kit's topmetal2 table with its recommended rules passes
+     - +0.193 chip
+     - n/a
+     - +0.095 chip
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_4_1`
+   * - 92
+     - both
+     - trials t1 to t7, e1, x1 and x2, each in a build of its own (e1 stopped after the partition's tree, x1 after the chip's ECO): diodes at the SRAMs, ties grouped by the SRAMs' own metal, the ring's TopMetal2 sides, the fence's rows, the mux test inputs' launch slack, the partition's root buffer, the partitions' excess and the top's lead at the tree stage (the release record's table of trials)
+     - -0.050 to +0.418 chip, +0.240 to +0.392 partition
+     - n/a
+     - +0.050 to +0.094
+     - n/a
+     - n/a
+     - n/a
+     - 90,957 to 91,104 placed
+     - n/a
+     - :doc:`release_1_4_1`
+   * - 93
+     - both
+     - release 1.4.1's build in a clean clone of 8165006, make signoff with --record and make handoff, then the release bars at both levels: both whole runs SIGNOFF PASS (28 checks in the partition, 29 at the chip, the chip's own TopMetal2 deck among its drc items); release bars SIGNOFF PASS at both levels (29 and 30 checks; record 16 of 16 and 17 of 17); hand-off read test 0 faults; every own check passes once the open items stand at this build's figures, kit_antennas with no marker at either level; east column 72.87%
+     - +0.392 partition, +0.408 chip
+     - 0
+     - +0.068 partition, +0.069 chip
+     - n/a
+     - 0
+     - 370,148 partition, 584,084 top
+     - 13,877 partition, 26,054 top / 91,104 placed
+     - 53.92% partition, 51.87% top
+     - :doc:`release_1_4_1`
